@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was checked against the requirements by working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Each row below is a case that broke the plan, with the fix that the plan and the
+specification now carry, and the test or run that covers it. Bench runs are named by their ``+test``
+argument (tb/flexen_dba_tb.sv). The status of each covering test is in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A grant update reads Alloc-ID 40 at cycle T. A report on 40, accepted at the pins at T-1, reads at T+2.
+       A one-cycle forward misses it, so the report would stall and be written 8 or 9 cycles after the pins,
+       and ``rpt_ready`` cannot fall in time.
+     - high
+     - Newest row from the cycle-6 register in the loop, and from the write register or a copy of the last
+       written row in cycle 4. A report never waits. Other operations wait while their index is in cycle 4
+       or 5.
+     - ``forward`` (reports at distances 1, 2 and 3 behind grants), bank assertions
+   * - R2
+     - 40,000 units granted in each of two maps after the report's map. A 16-bit count gives 14,464 in
+       flight and an estimate 65,536 units too high.
+     - high
+     - K is 19 bits, history holds K[18:3]. Seven maps of 65,535 units fit.
+     - ``wrap``
+   * - R3
+     - Snapshot 60,000, then 20,000 granted, so a 16-bit K wraps. The precompute that ignores the wrap
+       gives 70,536 instead of 5,000.
+     - high
+     - Both cases of the modulo precomputed in cycle 4, the loop picks one by comparing K with the
+       snapshot.
+     - ``wrap``
+   * - R4
+     - Every report goes to bank 0, one a cycle. With reports always first, bank 0 never serves its sweep,
+       grants or final pass, and no map completes.
+     - high
+     - ``rpt_ready`` falls for one cycle after four consecutive reports to one bank. Contract and profile
+       accesses use other macros.
+     - ``flood``
+   * - R5
+     - 1,024 backlogged assured Alloc-IDs in an overloaded frame. Ordered passes stop at 512 structures on
+       the same Alloc-IDs every frame.
+     - high
+     - Round robin in every level from a resume point carried between frames.
+     - ``overload``
+   * - R6
+     - A level list takes four entries a write, so the sweep needs 256 cycles. With one slot in eight lost
+       to reports, 4 banks reach about 7,900 of 8,000 cycles.
+     - medium
+     - Request queues per bank, reports cost no decisions. Budget derived for both bank counts with the
+       quantum rule (doc/plan.rst).
+     - ``workload`` (FIGURE map_cycles), budget table
+   * - R7
+     - Results return about six cycles after issue. With 507 structures open and six unopened fixed
+       Alloc-IDs in flight, the map needs 513. Capacity overshoots the same way.
+     - high
+     - Reserve at issue: request, ``MAX_OVERHEAD`` and a structure. Credit back on return. Wait for a drain
+       before any decision that might not fit.
+     - ``full``
+   * - R8
+     - ``rst_n`` falls 200 ps before an edge with ``rpt_valid`` high. The registered ``rpt_ready`` is still
+       high at the edge, so the MAC counts a report that the block drops. The AXI readies do the same.
+       AXI writes to contracts are accepted during a core reset.
+     - high
+     - Every ready and valid output is ANDed with the asynchronous reset after its register. Core-side
+       AXI accesses answer SLVERR while the core is in reset. Minimum reset lengths stated.
+     - ``resets``
+   * - R9
+     - At 4 banks two banks' logic in a 25 x 97 um channel starts at 69% and ends near 100%.
+     - high
+     - Channels of about 30 um, bank logic also in the row south of the columns. Region density judged at
+       the first placement.
+     - region densities in the placement run record
+   * - R10
+     - Feeding each rail at points 50 um apart gives 5.6 to 7.5% static drop.
+     - high
+     - Feed each rail over its M9 strap pins, as the chip grid does. The chip's share is stated in the
+       integration notes.
+     - sign-off ``ir``, the drop at the sensor's supply pins
+   * - R11
+     - The burst-profile macro at the east end of its row has its pins facing the next macro or the die
+       edge.
+     - medium
+     - Placed at the west end of the row in R0, facing the map builder.
+     - floorplan check (macro orientation)
+   * - R12
+     - Location stitching puts a falling-edge flop behind a rising-edge flop in the sensor chain, which
+       loses a bit in shift.
+     - medium
+     - Falling-edge flops at the head of their chain.
+     - scan shift simulation
+   * - R13
+     - The sensor ring is only a placement blockage, so rails still cross it on M1 and M2.
+     - medium
+     - Rows cut over the sensor and ring, M1 to M3 blocked there.
+     - floorplan check on the routed database
+   * - R14
+     - About 3,000 SRAM inputs need 50 ps of hold each; five buffers an input is 15,000 cells.
+     - medium
+     - SRAM clock pins taken off the macro tree and hung on the register tree after it is built. Hold
+       buffers counted each run.
+     - hold-buffer count in the clock-tree run record
+   * - S1
+     - After reset every estimate is 0. An Alloc-ID with only a best-effort contract gets no structure, so
+       its ONU is never asked for a report, and new traffic waits forever.
+     - high
+     - Polls: an Alloc-ID with no structure in ``POLL_FRAMES`` maps gets a level-0 grant of
+       ``POLL_UNITS`` with DBRu, counted against every limit.
+     - ``exact`` (idle best-effort Alloc-ID polled)
+   * - S2
+     - K = 7 from an old grant, every later snapshot holds K[18:3] = 0. A report of 5 sees 7 in flight and
+       is saturated to 0, forever.
+     - high
+     - The low three bits of K are cleared before the snapshot is subtracted, so nothing in flight gives
+       exactly zero.
+     - ``exact`` (backlog of 5 after a grant of 7), ``wrap``
+   * - S3
+     - Alloc-IDs 40 and 41 of one ONU. 40's overhead reservation is credited back when it returns a zero
+       grant, though 41's real grant needs it, and the last burst runs past the frame.
+     - high
+     - Every request for an Alloc-ID without a structure holds its own ``MAX_OVERHEAD``. The ONU's overhead
+       is charged once, at its first non-zero grant.
+     - ``exact`` and ``full`` (maps checked against the model and the frame length)
+   * - S4
+     - A and B with equal assured quanta share 1,500 units. A next frame that starts just past B gives A
+       1,000 and B 500 every frame.
+     - medium
+     - An Alloc-ID cut short by capacity becomes the level's resume point.
+     - ``exact`` (equal contracts alternate), ``overload``
+   * - S5
+     - Reports carry a map number that the map port never shows. After a core reset alone the block's
+       numbers and the MAC's differ, and every correction reads the wrong snapshot.
+     - high
+     - ``map_number[2:0]`` output with every map transfer, in the south-edge pin order.
+     - ``resets`` (numbers restart at 0 and are shown), ``workload``
+   * - S6
+     - The asynchronously asserted reset reaches synchronous logic. An AXI command being handed to the core
+       can be half cleared, and an SRAM write can see a torn address.
+     - high
+     - The asynchronous output only gates pins. A synchronously asserted copy drives every other reset.
+     - ``resets`` (reset in each cycle of an AXI command)

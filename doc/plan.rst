@@ -1,0 +1,275 @@
+FLEXEN-DBA plan
+===============
+
+FLEXEN-DBA is the upstream dynamic bandwidth allocation engine of one 50G-PON port. The OLT chip carries
+eight of them. Each 125 us frame it corrects the backlog that every Alloc-ID reported for the grants still
+in flight, allocates the upstream frame in four levels, and streams the bandwidth map to the PON MAC as
+64-bit allocation structures. It is one flat ASAP7 block, ``flexen_dba``, clocked at 1.1 GHz, with 33 SRAM
+macros and one sensor macro.
+
+This page is the specification of how the block works inside. What is seen at its ports and registers is
+in doc/interface.rst, and the figures that the layout reached are in the run records under runs/.
+
+Size and modes
+--------------
+
+There is one level, ``flexen_dba``. Its size parameter is ``NUM_BANKS``, 8 as built and 4 as the accepted
+alternative. The bank of an Alloc-ID is the low bits of its index, so only powers of two work. At 4 banks a
+bank holds 256 Alloc-IDs and every memory of the bank stacks two macros of its shape, so the block still
+has 33 macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+     - Use
+   * - ``func``
+     - ``clk`` 909 ps, ``axi_clk`` 1,818 ps, ``sensor_clk`` 20 ns
+     - ``scan_mode`` = 0, ``scan_en`` = 0
+     - mission mode
+   * - ``shift``
+     - all three at 10 ns from the tester
+     - ``scan_mode`` = 1, ``scan_en`` = 1
+     - scan load and unload
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``rpt_ingress``
+     - ``clk``
+     - report input registers at the south pins, index and bank, the four-report rule on ``rpt_ready``
+   * - ``bank_xbar``
+     - ``clk``
+     - transport registers between the centre and each bank, and the core side of the AXI indirect access
+   * - ``bank_pipe`` (one per bank)
+     - ``clk``
+     - estimate read-modify-write pipeline, report correction, grant updates, sweep and final-pass
+       reads, initialization of its memories
+   * - ``sched``
+     - ``clk``
+     - frame sequencer, level lists, the four levels, capacity and structure bookkeeping
+   * - ``map_build``
+     - ``clk``
+     - allocation structures, start times, burst overhead, HEC, double-buffered map, streaming
+   * - ``axil_regs``
+     - ``axi_clk``
+     - AXI4-Lite slave, configuration, counters and status, indirect access requests
+   * - ``sensor_if``
+     - ``sensor_clk``
+     - sensor enable and select, code capture, toggle crossing of the code
+
+SRAMs, clock gates, synchronizers and reset synchronizers sit behind the wrappers ``sram_*``,
+``clock_gate``, ``sync_cell`` and ``reset_sync``.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``axi_clk`` come from one chip source, with an ``axi_clk`` rising edge on every other ``clk``
+rising edge at the pins. Paths between them are timed as synchronous, their trees are balanced to each
+other, and no synchronizer sits between them. The AXI side hands indirect accesses to the core by a
+four-phase level handshake (``config_request`` and ``config_ack``), which stays correct whichever side is
+reset. ``sensor_clk`` is asynchronous and reaches the AXI domain only through ``sync_cell``: a toggle for
+each new code, with the held code qualified by it, and one synchronizer for each control bit.
+
+Each domain has a reset pin and a ``reset_sync``. The synchronizer asserts asynchronously and releases on
+the second edge, and this output only gates the ready and valid outputs at the pins, after their registers.
+A further flop gives a copy that is asserted and released synchronously. That copy drives every other
+reset of the domain, so an asynchronous assertion never reaches logic that feeds a running domain in the
+middle of a cycle: an AXI command that is being handed to the core, or an SRAM write, is either whole or
+absent at the edge where the reset is sampled. The minimum lengths in doc/interface.rst cover the
+synchronizer, the copy, and the slowest handshake that each reset must clear (the AXI side must see
+``CORE_RESET`` for two ``axi_clk`` cycles to abandon a command).
+
+SRAM contents are not reset. After ``rst_n`` each bank clears its estimate and grant-history memories,
+256 rows at one a cycle, while ``rpt_ready`` stays low.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Content
+     - Macros
+     - Organization at 8 banks
+   * - grant history
+     - 8 ``fakeram_256x64``
+     - per bank, row {map number, local index / 4}, four 16-bit snapshots of K[18:3]
+   * - queue estimates
+     - 8 ``fakeregfile_128x64``
+     - per bank, a row per Alloc-ID: estimate (24 bits), cumulative grant K (19), frame grant (16), age (3)
+   * - service contracts
+     - 8 ``fakeram7_128x64``
+     - per bank, a row per Alloc-ID (doc/interface.rst, Contracts)
+   * - level lists
+     - 4 ``fakeram_256x64``
+     - one per level, 16-bit entries four to a row: index (10 bits) and a 6-bit quantum code
+   * - map buffer
+     - 4 ``fakeram_256x64``
+     - two buffers of 512 structures, two macros each
+   * - burst profiles
+     - 1 ``fakeram7_256x32``
+     - a row per ONU
+   * - sensor
+     - ``pvt_sensor`` (``u_sensor``)
+     - 24 x 18 um black box with the project's own views
+
+The macro models are the project's own (models/). The kit's Liberty of the SRAMs is typical only, so every
+figure that rests on it is an estimate, and the macros carry a 10% derate in timing.
+
+Report path and bank pipeline
+-----------------------------
+
+A report moves through fixed stages, and nothing in them waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Report path
+   * - 0
+     - ``rpt_valid`` and ``rpt_ready`` high at the pins
+   * - 1
+     - input registers, index and bank (``rpt_ingress``)
+   * - 2
+     - transport register at the entrance of the bank's region (``bank_xbar``)
+   * - 3
+     - bank arbitration, estimate and history reads issued
+   * - 4
+     - read data registered, newest row selected, backlog plus snapshot precomputed
+   * - 5
+     - loop: same-index compare, saturating subtract, select
+   * - 6
+     - estimate row written
+
+Other operations (grant updates, sweep and final-pass reads) wait at cycle 3 while their index is in cycle 4
+or 5, and reports take precedence over them there. So only a report can follow another operation on its
+index at a distance of one or two cycles. A report one cycle behind takes the newer row from the cycle-6
+register inside the loop. Two cycles behind, the cycle-4 select takes it from the same register. Three
+cycles behind, the read and the write of that index met in one cycle and the register file returned the old
+row, so the select takes a copy of the last written row. From four cycles on the memory holds the new row.
+
+The correction uses cumulative counts rather than a sum over eight frames. Every grant adds to K, and the
+final pass of map *n* writes K[18:3] into history row *n*. For a report carried by map *n*, with snapshot
+*S*, the precompute forms ``P0 = backlog + 8S`` and ``P1 = P0 - 2^19``. The loop compares the newest
+``Kc = K & ~7`` with ``8S`` and takes ``P0 - Kc`` or ``P1 - Kc``, saturated at zero. Clearing the low bits of
+K on both sides makes the in-flight amount exactly zero when no grant followed the snapshot. Without it, an
+Alloc-ID that once got 7 units would see 7 units in flight forever, and a backlog of 5 would never be
+granted. The remaining error, within 7 units either way, only appears while grants are really in flight.
+
+Example: map 3 took its snapshot at K = 520,000, so S = 65,000. Then 20,000 units were granted, and K
+wrapped to 15,712. A report of 25,000 units on map 3 finds ``Kc = 15,712`` below ``8S = 520,000``, so the
+loop takes ``P1 - Kc = 25,000 + 520,000 - 524,288 - 15,712 = 5,000``, the backlog that no grant covers yet.
+
+A grant update grants ``min(r, room, estimate)`` (no estimate limit at level 0) and writes the row back.
+Because no other operation is within two cycles of it on its index, its arithmetic spreads over cycles 4
+and 5.
+
+Histories are written whole. The final pass visits a bank's Alloc-IDs in order, so four snapshots arrive in
+turn and go into one row write, in a cycle where no report reads the history macro.
+
+Scheduling
+----------
+
+doc/interface.rst gives the allocation as a sequence of requests, one at a time. The scheduler keeps that
+outcome while it overlaps requests across the banks.
+
+Each decision reserves its request, plus ``MAX_OVERHEAD`` and one structure when the Alloc-ID has none
+yet, and the unused part is credited back when the result returns. A request that fits in the free
+capacity less the reservations gets the same answer as in the sequential order, because the sequential
+order would have had at least as much free. When a request does not fit, or the structure count is full,
+the scheduler waits until nothing is in flight and then decides exactly. That wait costs one pipeline drain,
+about 16 cycles, and happens at most once in each frame.
+
+Each ONU's overhead is charged when its first non-zero grant returns, from a lookup in the burst-profile
+memory. Every request for an Alloc-ID without a structure holds its own ``MAX_OVERHEAD`` until then, so a
+zero grant for one Alloc-ID of an ONU never releases overhead that another Alloc-ID of that ONU still needs.
+
+Results return in a different order from the banks, so decisions go into an order FIFO and retire in
+order. Survivors of a round at levels 2 and 3 are written to the list of level 0 or 1, whose work is done by
+then, and the next round reads them back. So every list macro is only read or only written in a round.
+
+A level's first round starts at its resume point. When capacity or the structure count ends the
+scheduling at an Alloc-ID, that Alloc-ID is first next frame. If the level starts just past it instead, two
+equal assured contracts that share 1,500 free units would always split 1,000 and 500 the same way round.
+
+Polls use level 0. An Alloc-ID with no fixed rate and no structure in the last ``POLL_FRAMES`` maps is listed
+there with ``POLL_UNITS`` as its cap, and the grant carries DBRu like every structure. Its grant counts
+against capacity, structures and the contract's maximum like any other.
+
+Frame cycle budget
+------------------
+
+The last structure of a full map must be accepted within 8,000 cycles of ``frame_sync`` while reports arrive
+every cycle. At level 0 and 1 the scheduler decides one request a cycle. Reports cost it no decisions,
+because every bank has its own request queue and the banks are idle most cycles.
+
+Levels 2 and 3 run rounds. Every grant update there either grants its whole request and keeps the Alloc-ID,
+or removes the Alloc-ID from the level, or ends the frame. Whole requests grant at least ``QUANTUM`` units,
+and all grants together fit in the frame's capacity *C*, so there are at most ``C / QUANTUM`` of them over
+both levels. Removals are at most one for each listed Alloc-ID and level. The quantum doubles every round
+for eight rounds, so a level has at most 11 rounds, each with a turnaround of about 16 cycles. This gives the
+quantum rule:
+
+    updates at levels 2 and 3  <=  C / QUANTUM + 2 x 1,024 + 22 x 16
+
+With *C* = 48,600 units and ``QUANTUM`` = 128 this is 380 + 2,048 + 352 = 2,780 cycles. ``QUANTUM`` must
+be at least C / 600 for the budget below.
+
+.. list-table:: Worst case, reports every cycle on rotating banks, cycles
+   :header-rows: 1
+
+   * - Phase
+     - 8 banks
+     - 4 banks
+   * - sweep, four Alloc-IDs a cycle at most
+     - 256 + 20
+     - 512 + 20
+   * - level 0
+     - 1,024 + 20
+     - 1,024 + 20
+   * - level 1
+     - 1,024 + 20
+     - 1,024 + 20
+   * - levels 2 and 3
+     - 2,780
+     - 2,780
+   * - final pass
+     - 1,024 + 20
+     - 1,024 + 20
+   * - streaming 512 structures
+     - 512 + 10
+     - 512 + 10
+   * - total
+     - 6,730
+     - 6,990
+
+At 4 banks the sweep is limited by the four request credits that each bank has and by the reports, which
+take a quarter of each bank's cycles. When one bank is flooded, it has one cycle in five for other work.
+At 8 banks it holds an eighth of the Alloc-IDs, which it serves in 640 cycles per pass, so the sweep grows
+by about 400 cycles and the other phases do not. At 4 banks it holds a quarter, 1,280 cycles per pass, and
+a full map would take about 8,900 cycles. The four-report rule is therefore sized for 8 banks.
+
+Map builder
+-----------
+
+The final pass hands the Alloc-IDs to the map builder in index order. For each non-zero frame grant it reads
+the ONU's burst profile, decides whether a burst starts, advances the running time, forms the structure,
+computes the HEC in a stage of its own, and writes the structure to the buffer of the map number's low bit.
+When the final pass ends, the map streams from that buffer at one structure a cycle. A small skid buffer
+behind the pin registers keeps ``map_ready`` (410 ps of input delay) away from the macro address logic.
+
+Verification
+------------
+
+A reference model in the testbench (tb/) implements doc/interface.rst as the sequential algorithm. The
+self-checking top-level testbench was written from doc/interface.rst alone, apart from the RTL. Its runs and
+what each covers are listed in doc/design_review.rst and in the README.
