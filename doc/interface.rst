@@ -162,7 +162,10 @@ and uses that copy until the frame's map is built. Then it runs:
    and records the snapshot of *K* for this map number.
 
 The map is then streamed. The last structure of a 512-structure map is accepted within 8,000 cycles of
-``frame_sync``, as long as reports keep to one per cycle and ``map_ready`` stays high.
+``frame_sync``, as long as reports keep to one per cycle, no Alloc-ID is reported twice within four
+cycles, and ``map_ready`` stays high. DBRu reports come one for each burst, so the second condition holds
+for any MAC. Reports that break it are still corrected exactly, but they can hold up the scheduling work of
+their bank while they last.
 
 Contracts
 ---------
@@ -301,8 +304,9 @@ A burst starts at a structure whose ONU differs from that of the structure befor
 structure. A running time starts at 0. A burst's first structure adds its profile's ``overhead`` to it. Each
 structure's StartTime is the running time, which then advances by its GrantSize. A structure that would end
 beyond the frame's ``FRAME_LEN`` is left out and counted in ``MAP_OVERRUN_COUNT`` with
-``STATUS.MAP_OVERRUN`` set. That happens only when an ONU's Alloc-IDs are not consecutive or a profile's
-overhead exceeds ``MAX_OVERHEAD``.
+``STATUS.MAP_OVERRUN`` set. A structure left out does not advance the running time, and the next structure
+compares its ONU with the last structure kept. Overruns happen only when an ONU's Alloc-IDs are not
+consecutive or a profile's overhead exceeds ``MAX_OVERHEAD``.
 
 The HEC's 12 check bits are the remainder of bits 63:13, taken as a polynomial with bit 63 the highest
 term, times x^12, divided by x^12 + x^10 + x^8 + x^5 + x^4 + x^3 + 1. Bit 12 is the highest check bit.
@@ -344,8 +348,10 @@ Registers
 
 All registers are 32 bits wide, at byte addresses, in the ``axi_clk`` domain. Reserved bits read 0. Writes
 honour ``s_axi_wstrb`` for the plain registers. A write to a ``COMMAND`` register acts when ``wstrb[0]`` is
-set. A read or write of an unmapped address answers DECERR. An access to a register marked *core* answers
-SLVERR, with read data 0 and no effect, while the core is in reset or running its initialization sweep.
+set, and takes its command from ``wdata[7:0]``. A write to a read-only register is ignored and answers OKAY.
+A read or write of an unmapped address, or of an address that is not a multiple of 4, answers DECERR. An
+access to a register marked *core* answers SLVERR, with read data 0, while the core is in reset or running
+its initialization sweep. ``STATUS`` is always readable, and a write to it is a core access.
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +427,8 @@ SLVERR, with read data 0 and no effect, while the core is in reset or running it
      - ``MAP_CYCLES``
      - RO
      - 0
-     - cycles from the last started frame's ``frame_sync`` to its map's last accepted structure (core)
+     - cycles from the last started frame's ``frame_sync`` to its map's last accepted structure, 0 for an
+       empty map (core)
    * - 0x034
      - ``MAP_STRUCTURES``
      - RO
@@ -539,8 +546,10 @@ clock edge after the pin falls.
      - ``SENSOR_CODE``; the toggle synchronizer can deliver the held code once more
 
 After ``rst_n`` is released, the block clears the estimate and grant-history memories, which takes 260
-cycles, with ``rpt_ready`` low and ``STATUS.INIT_DONE`` clear. An AXI command that the core started
-before a reset of either side is either made whole or not made, never in part. A command that the AXI
+cycles at 8 banks and 520 at 4, with ``rpt_ready`` low and ``STATUS.INIT_DONE`` clear. An AXI command that
+the core started before a reset of either side is either made whole or not made, never in part. A command
+answered SLVERR because ``rst_n`` fell while it waited may or may not have been made, so software reads the
+row back after a core reset. A command that the AXI
 side had not seen completed when ``axi_rst_n`` was asserted is not answered. Ports are usable in the first
 cycle after their own synchronizer releases, which is the third rising edge of the domain's clock after the
 pin rises.
