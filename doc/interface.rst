@@ -258,8 +258,13 @@ the free capacity:
 
 When the scheduling ends at an Alloc-ID, that Alloc-ID becomes the level's resume point, so that it is first
 in the next frame. When a level ends normally, its resume point is the index after the last Alloc-ID it
-visited. The ``MAX_OVERHEAD`` term keeps every map inside the frame as long as no profile's overhead exceeds
-``MAX_OVERHEAD``.
+visited. A level with an empty list, and a level not reached because the scheduling ended earlier, keeps its
+resume point.
+
+Every profile's ``overhead`` must be at most ``MAX_OVERHEAD``. The block then keeps every map inside the
+frame and gives exactly the outcome below. A larger overhead is only taken when its ONU's first grant
+returns, after later requests may have gone out, so the map can then differ from that outcome and can
+overrun.
 
 The outcome is that of visiting the requests one at a time, each seeing the results of all before it.
 The block overlaps them, and waits where overlapping could change the outcome.
