@@ -1,0 +1,129 @@
+# Tool commands and the recipes that run them; the rest of the build names only these variables
+
+THREADS ?= 4
+
+SYNTH = gatesyn
+PNR = laypnr -threads $(THREADS) -no_init -no_splash -exit
+SIM = poppy sim
+EQUIV = eqcheck
+
+SYNTH_VERSION := $(shell gatesyn --version 2>&1)
+EQUIV_VERSION := $(shell eqcheck --version 2>&1)
+
+# Slow-corner standard cells, the first of them setting the units
+SYNTH_VT ?= LVT RVT
+SYNTH_EFFORT ?= medium
+KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+slow_libs = $(foreach vt,$(1),\
+    $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+CELL_LIBS_SLOW = $(call slow_libs,$(SYNTH_VT))
+
+
+# Synthesis
+
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
+SYNTH_SETTINGS = $(SYNTH_VERSION) $(NUM_BANKS) $(SYNTH_VT) $(SYNTH_EFFORT) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
+    $(MACRO_LEFS) $(SIGNOFF_SDC_PROCS)
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(SYNTH_SETTINGS),$(RTL_LIST) $(RTL_FILES) $(RTL_INCLUDES) tools/synth.tcl $(FUNC_SDC) $(SIGNOFF_SDC_PROCS) \
+	    $(filter-out $(FLOW_HOME)/%,$(MACRO_LIBS_SLOW) $(MACRO_LEFS)))
+
+# A failed SDC command or a guessed input ends the run with a non-zero code, by the run record.
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	SYNTH_DIR=$(SYNTH_DIR) FILE_LIST=$(RTL_LIST) NUM_BANKS=$(NUM_BANKS) THREADS=$(THREADS) \
+	SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) BLACK_BOXES="$(MACRO_MASTERS)" \
+	MACRO_LIBS="$(MACRO_LIBS_SLOW)" MACRO_LEFS="$(MACRO_LEFS)" \
+	SDC_FILE=$(FUNC_SDC) SDC_DIR=$(dir $(SIGNOFF_SDC_PROCS)) \
+	    $(SYNTH) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { grep -E '^(ERROR|Warning)' $(SYNTH_DIR)/synth.log | tail -20; rm -f $@; exit 1; }
+	@grep -E 'FLOW-04[012]' $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/cells.txt
+
+
+# Equivalence of a netlist with the RTL
+#
+# The reference and a copy of the netlist lose scan_out, and scan_en is held low, so the chains are
+# compared in mission mode only. With three clocks the glitch rule is off. eqcheck refuses paths through
+# links and inputs in its own folder, so it runs in the real folder with its inputs one level below.
+
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR = $(BUILD)/equiv/$(basename $(notdir $(EQUIV_NETLIST)))
+EQUIV_BUDGET ?= 3600
+# Layout may swap cells to any flavour
+EQUIV_LIBS = $(call slow_libs,LVT RVT SLVT) $(MACRO_LIBS_SLOW)
+EQUIV_SETTINGS = $(SYNTH_VERSION) $(EQUIV_VERSION) $(NUM_BANKS) $(EQUIV_LIBS) $(EQUIV_BUDGET)
+
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/equiv.pass
+
+$(EQUIV_DIR)/inputs.sha: FORCE
+	$(call stamp,$(EQUIV_SETTINGS),$(RTL_LIST) $(RTL_FILES) $(RTL_INCLUDES) $(EQUIV_NETLIST) $(SYNTH_NETLIST) \
+	    $(filter-out $(FLOW_HOME)/%,$(MACRO_LIBS_SLOW)))
+
+$(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha $(SYNTH_NETLIST)
+	rm -f $@
+	rm -rf $(EQUIV_DIR)/work
+	mkdir -p $(EQUIV_DIR)/work/in
+	$(SYNTH) ref --top $(DESIGN) $(EQUIV_LIBS:%=--lib %) $(MACRO_MASTERS:%=--blackbox %) -G NUM_BANKS=$(NUM_BANKS) \
+	    --remove-port scan_out \
+	    -o $(EQUIV_DIR)/work/in/reference.v --findings $(EQUIV_DIR)/reference.findings -f $(RTL_LIST) \
+	    > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	perl -0pe 's/(module\s+$(DESIGN)\s*\([^;]*?),\s*scan_out\b/$$1/s; \
+	    s/\boutput\s+(\[\d+:\d+\]\s*)scan_out\s*;/wire $$1scan_out;/' $(EQUIV_NETLIST) > $(EQUIV_DIR)/work/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/work/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'axi_clk', 'sensor_clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "hints: ['in/stages']"; } > $(EQUIV_DIR)/work/job.yaml
+	cd "$$(realpath $(EQUIV_DIR)/work)" && $(EQUIV) --config job.yaml > ../eqcheck.log 2>&1 \
+	    || { tail -5 ../eqcheck.log; exit 1; }
+	@grep Verdict $(EQUIV_DIR)/eqcheck.log
+	touch $@
+
+
+# Four-state simulation from reset
+#
+# The bench resets the design from unknown state and fails when a control output is still unknown.
+# Clock gates in the RTL and every cell of a netlist take the kit's models, without delays. The kit
+# models RVT only, so the other flavours get renamed copies.
+
+RESET_BENCH ?= tb/reset_x_tb.sv
+RESET_BENCH_TOP ?= reset_x_tb
+RESET_SEED ?= 1
+RESET_NETLIST ?=
+RESET_DIR = $(BUILD)/reset_sim/$(if $(RESET_NETLIST),$(basename $(notdir $(RESET_NETLIST))),rtl)
+CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+.PHONY: reset-sim
+reset-sim:
+	rm -rf $(RESET_DIR)
+	mkdir -p $(RESET_DIR)/cells
+	for model in $(CELL_MODELS); do \
+	    cp $$model $(RESET_DIR)/cells/; \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(RESET_DIR)/cells/L_$$(basename $$model); \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(RESET_DIR)/cells/SL_$$(basename $$model); \
+	done
+	$(SIM) $(if $(RESET_NETLIST),$(RESET_NETLIST) -nospecify,-f $(RTL_LIST)) $$(printf -- '-v %s ' $(RESET_DIR)/cells/*.v) \
+	    $(MACRO_MODELS) $(RESET_BENCH) --top $(RESET_BENCH_TOP) --seed $(RESET_SEED) \
+	    > $(RESET_DIR)/sim.log 2>&1 || { tail -20 $(RESET_DIR)/sim.log; exit 1; }
+	@tail -3 $(RESET_DIR)/sim.log
