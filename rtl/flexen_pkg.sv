@@ -1,4 +1,4 @@
-// Shared sizes, rows and unit-to-unit messages
+// Common sizes, rows and unit-to-unit messages
 package flexen_pkg;
 
   localparam int ALLOC_IDS = 1024;

@@ -1,7 +1,7 @@
 // Report ingress
 //
-// Reports are registered at the pins, where the Alloc-ID is turned into a bank and a local index. A report whose
-// index is 1,024 or more is accepted and dropped. Ready falls for one cycle after four consecutive accepted reports
+// Reports are registered at the pins, and the Alloc-ID is turned into a bank and a local index on the way to
+// the crossbar's register at the bank. A report whose index is 1,024 or more is accepted and dropped. Ready falls for one cycle after four consecutive accepted reports
 // to one bank, so that a flood of reports leaves that bank free cycles for the scheduler's work.
 
 module rpt_ingress
@@ -36,23 +36,27 @@ module rpt_ingress
   localparam int BANK_BITS = $clog2(NUM_BANKS);
 
   logic                 accept;
-  logic [13:0]          index;
-  logic                 out_of_range;
-  logic [BANK_BITS-1:0] bank;
+  logic [BANK_BITS-1:0] pin_bank;
   logic [BANK_BITS-1:0] run_bank;
   logic [1:0]           run_length;
   logic                 run_continues;
   logic                 run_full;
+  logic                 accepted;
+  logic [13:0]          alloc_id;
+  logic [2:0]           map_number;
+  logic [23:0]          backlog;
+  logic [BANK_BITS-1:0] bank;
+  logic [13:0]          index;
+  logic                 out_of_range;
   logic                 dropped;
 
-  // Decode
+  // The bank bits of the index depend only on the low bits of the Alloc-ID and the base, so the
+  // same-bank run is decided at the pins with a short subtract. The full index waits for cycle 1.
   assign accept = rpt_valid && ready;
-  assign index = rpt_data[63:50] - alloc_base;
-  assign out_of_range = index[13:10] != 4'd0;
-  assign bank = index[BANK_BITS-1:0];
+  assign pin_bank = rpt_data[50 +: BANK_BITS] - alloc_base[BANK_BITS-1:0];
 
   // Same-bank run
-  assign run_continues = run_length != 2'd0 && bank == run_bank;
+  assign run_continues = run_length != 2'd0 && pin_bank == run_bank;
   assign run_full = accept && run_continues && run_length == 2'd3;
 
   always_ff @(posedge clk) begin
@@ -76,28 +80,37 @@ module rpt_ingress
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      run_bank <= bank;
+      run_bank <= pin_bank;
     end
   end
 
-  // Cycle 1 register
+  // Input registers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      report_valid <= 1'b0;
-      dropped <= 1'b0;
+      accepted <= 1'b0;
     end
     else begin
-      report_valid <= accept && !out_of_range;
-      dropped <= accept && out_of_range;
+      accepted <= accept;
     end
   end
 
   always_ff @(posedge clk) begin
-    report_bank <= bank;
-    report.local_index <= 8'(index[9:BANK_BITS]);
-    report.map_number <= rpt_data[49:47];
-    report.backlog <= rpt_data[23:0];
+    alloc_id <= rpt_data[63:50];
+    map_number <= rpt_data[49:47];
+    backlog <= rpt_data[23:0];
+    bank <= pin_bank;
   end
+
+  // Cycle 1 decode
+  assign index = alloc_id - alloc_base;
+  assign out_of_range = index[13:10] != 4'd0;
+  assign dropped = accepted && out_of_range;
+
+  assign report_valid = accepted && !out_of_range;
+  assign report_bank = bank;
+  assign report.local_index = 8'(index[9:BANK_BITS]);
+  assign report.map_number = map_number;
+  assign report.backlog = backlog;
 
   // Counters
   always_ff @(posedge clk) begin

@@ -1,0 +1,85 @@
+# flexen_dba build: synthesis, layout, equivalence and sign-off
+#
+# Every result is rebuilt from committed files when the content of its inputs changes. Each stage
+# keeps inputs.sha, a hash of its input files and settings that is rewritten only when it differs,
+# and its results depend on that file rather than on the dates of the inputs.
+
+DESIGN = flexen_dba
+NUM_BANKS ?= 8
+BUILD ?= build/$(DESIGN)
+
+.PHONY: all
+all: synth
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# Stage stamp from settings and input files
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(1))'; sha256sum $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Sources
+RTL_LIST = rtl/files.f
+RTL_FILES = $(if $(wildcard $(RTL_LIST)),$(shell sed -e 's@//.*@@' -e 's/\#.*//' $(RTL_LIST) | awk 'NF && $$1 !~ /^[-+]/ {print $$1}'))
+RTL_INCLUDES = $(if $(wildcard $(RTL_LIST)),$(foreach folder,$(shell sed -n 's/^[[:space:]]*+incdir+//p' $(RTL_LIST) | tr '+' ' '),$(wildcard $(folder)/*)))
+
+# Constraints; the SDCs source signoff's port-budget procedures (sdc.tcl) from this file
+FUNC_SDC = constraints/$(DESIGN).func.sdc
+SHIFT_SDC = constraints/$(DESIGN).shift.sdc
+SIGNOFF_SDC_PROCS ?= $(realpath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)
+export SIGNOFF_SDC_PROCS
+
+# Macros: kit SRAMs and the sensor's own views
+SRAM_MASTERS = fakeram_256x64 fakeregfile_128x64 fakeram7_128x64 fakeram7_256x32
+MACRO_MASTERS = $(SRAM_MASTERS) pvt_sensor
+MACRO_LIBS_SLOW = $(SRAM_MASTERS:%=$(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib) views/pvt_sensor_ss.lib
+MACRO_LIBS_FAST = $(SRAM_MASTERS:%=$(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib) views/pvt_sensor_ff.lib
+MACRO_LEFS = $(SRAM_MASTERS:%=$(FLOW_HOME)/platforms/asap7/lef/%.lef) views/pvt_sensor.lef
+MACRO_MODELS = $(MACRO_MASTERS:%=models/%.sv)
+
+FLOW_BLOCK = $(DESIGN)
+FLOW_BUILD = $(BUILD)
+
+include tools/tools.mk
+include flow/flow.mk
+
+# The layout names the synthesized netlist by its absolute path
+$(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST)
+
+# Sign-off configuration, and the layouts and netlists that the checks read
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+PLACED_DEF ?= $(BUILD)/place/$(DESIGN).def
+ROUTE_NETLIST ?= $(BUILD)/route/$(DESIGN).v
+FINAL_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+
+# Sources and bench, the early sign-off of the placed design, the flow through detailed routing
+# with its netlist proved against the RTL, and the floorplan and scan targets
+.PHONY: ci ci-bench ci-early ci-equiv early
+ci: ci-bench ci-early ci-equiv check-floorplan
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
+
+ci-early: place
+	$(MAKE) early EARLY_INPUT=$(PLACED_DEF)
+
+ci-equiv: route
+	$(MAKE) equiv EQUIV_NETLIST=$(ROUTE_NETLIST)
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early
+
+# Every stage from a clean checkout to GDS and the hand-off views, then sign-off and the checks of our own
+.PHONY: signoff
+signoff: final gds views
+	$(MAKE) reset-sim
+	$(MAKE) reset-sim RESET_NETLIST=$(FINAL_NETLIST)
+	signoff run $(SIGNOFF_CONFIG)

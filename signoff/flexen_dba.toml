@@ -1,0 +1,75 @@
+include = "signoff/flexen_dba.limits.toml"
+design = "design.json"
+
+# axi_clk comes from the source of clk, with its rising edges on every other clk rising edge
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/flexen_dba/synth/synth.v"
+def = "build/flexen_dba/final/flexen_dba.def"
+gds = "build/flexen_dba/final/flexen_dba.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/flexen_dba.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/flexen_dba.shift.sdc"]
+
+# SRAMs from the kit, with our own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# Thermal and voltage sensor, a black box with our own views
+[[macro]]
+name = "pvt_sensor"
+lef = "views/pvt_sensor.lef"
+lib = { slow = "views/pvt_sensor_ss.lib", typical = "views/pvt_sensor_tt.lib", fast = "views/pvt_sensor_ff.lib" }
+model = ["models/pvt_sensor.sv"]
+
+# Scan flops are swapped in and stitched after the floorplan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout, and scan_out is tied low in the RTL"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n", "sensor_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released through reset_sync in its own domain"
+
+# Sensor crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor_if.code_toggle"]
+reason = "the sensor toggles code_toggle once per new code, and u_regs synchronizes it into the AXI domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sensor_if.code_held*"]
+reason = "the held code is loaded into the AXI domain only after the synchronized toggle has changed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.sensor_enable*", "u_regs.sensor_select*"]
+reason = "enable and select have one synchronizer each, and select changes only while enable is low"
+
+[power]
+workload = "test=workload"
