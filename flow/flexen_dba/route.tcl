@@ -1,0 +1,28 @@
+# flexen_dba routing
+
+source $::env(FLOW_DIR)/setup.tcl
+load_stage cts
+set block [ord::get_db_block]
+
+# Signals and clocks stay on M2 to M7, with M1 for pin access only. M8 and M9 carry the
+# supply grid alone.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -congestion_report_file $stage_dir/congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $stage_dir/route_drc.rpt
+check_placement
+global_connect
+
+report_worst_slack -max
+report_worst_slack -min
+save_stage

@@ -1,0 +1,112 @@
+# Layout stages: floorplan, place, cts, route, eco, final
+#
+# The router command comes from PNR (tools/tools.mk) and runs a stage script as
+# "$(PNR) script.tcl". A stage is redone only when the checksum of its inputs changes.
+
+FLOW_ROOT := $(patsubst %/flow/flow.mk,%,$(abspath $(lastword $(MAKEFILE_LIST))))
+
+FLOW_BLOCK ?= flexen_dba
+FLOW_BUILD ?= build/$(FLOW_BLOCK)
+FLOW_NETLIST ?= $(FLOW_BUILD)/synth/synth.v
+FLOW_SDC ?= constraints/$(FLOW_BLOCK).func.sdc
+FLOW_SENSOR_LEF ?= views/pvt_sensor.lef
+FLOW_SENSOR_LIB_SLOW ?= views/pvt_sensor_ss.lib
+FLOW_SENSOR_LIB_FAST ?= views/pvt_sensor_ff.lib
+FLOW_THREADS ?= 4
+FLOW_ECO_DIR ?= eco/$(FLOW_BLOCK)/layout
+FLOW_SRAM_LEFS = $(foreach master,fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
+FLOW_CELL_AREA ?= 0
+FLOW_PICTURE_STAGE ?= place
+FLOW_CHECK_STAGE ?= place
+PICTURE_TOOL ?= openroad -gui -no_init -no_splash
+GDS_TOOL ?= klayout -zz
+
+export FLOW_HOME
+export FLOW_DIR := $(FLOW_ROOT)/flow
+export FLOW_BLOCK
+export FLOW_BUILD := $(abspath $(FLOW_BUILD))
+export FLOW_NETLIST := $(abspath $(FLOW_NETLIST))
+export FLOW_SDC := $(if $(FLOW_SDC),$(abspath $(FLOW_SDC)))
+export FLOW_SENSOR_LEF := $(abspath $(FLOW_SENSOR_LEF))
+export FLOW_SENSOR_LIB_SLOW := $(abspath $(FLOW_SENSOR_LIB_SLOW))
+export FLOW_SENSOR_LIB_FAST := $(abspath $(FLOW_SENSOR_LIB_FAST))
+export FLOW_THREADS
+export FLOW_ECO_DIR := $(abspath $(FLOW_ECO_DIR))
+export FLOW_CELL_AREA
+
+FLOW_SCRIPTS := $(FLOW_DIR)/$(FLOW_BLOCK)
+FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(FLOW_SCRIPTS)/config.tcl $(FLOW_DIR)/flow.mk
+
+# Inputs of each stage
+floorplan_inputs := $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SENSOR_LEF) $(FLOW_COMMON) \
+    $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/pins.tcl \
+    $(FLOW_SCRIPTS)/south_pin_order.txt $(FLOW_DIR)/scan_swap.tcl
+place_inputs := $(FLOW_BUILD)/floorplan/$(FLOW_BLOCK).odb $(FLOW_COMMON) \
+    $(FLOW_SCRIPTS)/place.tcl $(FLOW_DIR)/scan_stitch.tcl
+cts_inputs := $(FLOW_BUILD)/place/$(FLOW_BLOCK).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/clock.tcl
+route_inputs := $(FLOW_BUILD)/cts/$(FLOW_BLOCK).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/route.tcl
+eco_inputs := $(FLOW_BUILD)/route/$(FLOW_BLOCK).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl \
+    $(sort $(wildcard $(FLOW_ECO_DIR)/*.tcl))
+final_inputs := $(FLOW_BUILD)/eco/$(FLOW_BLOCK).odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl
+
+floorplan_script := $(FLOW_SCRIPTS)/floorplan.tcl
+place_script := $(FLOW_SCRIPTS)/place.tcl
+cts_script := $(FLOW_SCRIPTS)/clock.tcl
+route_script := $(FLOW_SCRIPTS)/route.tcl
+eco_script := $(FLOW_SCRIPTS)/eco.tcl
+final_script := $(FLOW_DIR)/final.tcl
+
+FLOW_STAGES := floorplan place cts route eco final
+
+# The checksum file is rewritten only when it changes, so its date moves only then.
+define flow_stage
+$(FLOW_BUILD)/$(1)/inputs.sha256: $$($(1)_inputs) flow-force
+	@mkdir -p $$(@D)
+	@{ sha256sum $$($(1)_inputs); echo "$(PNR) $(FLOW_CELL_AREA) $(FLOW_SENSOR_LIB_SLOW) $(FLOW_SENSOR_LIB_FAST)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_BUILD)/$(1)/$(FLOW_BLOCK).odb: $(FLOW_BUILD)/$(1)/inputs.sha256
+	$$(if $$(PNR),,$$(error PNR is not set; tools/tools.mk defines it))
+	@echo "layout stage $(1)"
+	@start=$$$$(date +%s); \
+	FLOW_STAGE_DIR=$(FLOW_BUILD)/$(1) $(PNR) $$($(1)_script) > $(FLOW_BUILD)/$(1)/$(1).log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/$(1)/$(1).log; rm -f $$@; exit 1; }; \
+	echo "layout stage $(1): $$$$(( $$$$(date +%s) - start )) s"
+	@test -s $$@
+
+.PHONY: $(1)
+$(1): $(FLOW_BUILD)/$(1)/$(FLOW_BLOCK).odb
+endef
+$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
+
+# GDS: the kit's cells and the project's own macro layouts merged into the routed DEF
+FLOW_GDS := $(FLOW_BUILD)/final/$(FLOW_BLOCK).gds
+$(FLOW_GDS): $(FLOW_BUILD)/final/$(FLOW_BLOCK).odb $(FLOW_DIR)/merge_gds.py
+	$(GDS_TOOL) -r $(FLOW_DIR)/merge_gds.py -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    -rd def_file=$(FLOW_BUILD)/final/$(FLOW_BLOCK).def -rd out=$@ \
+	    -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(FLOW_SRAM_LEFS) $(FLOW_SENSOR_LEF)" \
+	    -rd gds="$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(wildcard $(FLOW_ROOT)/views/*.gds)" \
+	    > $(FLOW_BUILD)/final/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/final/gds.log; exit 1; }
+
+.PHONY: gds
+gds: $(FLOW_GDS)
+
+# Picture of a stage
+.PHONY: picture
+picture: $(FLOW_BUILD)/$(FLOW_PICTURE_STAGE)/$(FLOW_BLOCK).odb
+	FLOW_STAGE_DIR=$(FLOW_BUILD)/picture FLOW_PICTURE_DEF=$(FLOW_BUILD)/$(FLOW_PICTURE_STAGE)/$(FLOW_BLOCK).def \
+	FLOW_PICTURE=$(FLOW_BUILD)/$(FLOW_PICTURE_STAGE)/$(FLOW_BLOCK).png QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_TOOL) $(FLOW_DIR)/picture.tcl > $(FLOW_BUILD)/$(FLOW_PICTURE_STAGE)/picture.log 2>&1
+	@test -s $(FLOW_BUILD)/$(FLOW_PICTURE_STAGE)/$(FLOW_BLOCK).png
+
+# Floorplan and scan targets on a placed or later database
+.PHONY: check-floorplan
+check-floorplan: $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/$(FLOW_BLOCK).odb
+	$(if $(PNR),,$(error PNR is not set; tools/tools.mk defines it))
+	FLOW_STAGE_DIR=$(FLOW_BUILD)/check FLOW_CHECK_DB=$< \
+	    $(PNR) $(FLOW_DIR)/checks/check_floorplan.tcl > $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|CHECK)' $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/check_floorplan.log; \
+	    grep -q '^CHECK PASSED' $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/check_floorplan.log && test $$status -eq 0
+
+.PHONY: flow-force
+flow-force:
