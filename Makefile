@@ -83,3 +83,18 @@ signoff: final gds views
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim RESET_NETLIST=$(FINAL_NETLIST)
 	signoff run $(SIGNOFF_CONFIG)
+
+# Project checks without a tool: SLVT share and the sensor's IR drop
+SLVT_INPUT ?= $(FLOW_BUILD)/final/$(DESIGN).def
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+# Supply of the typical corner, at which sign-off's power and IR checks run
+IR_SUPPLY_V ?= 0.7
+
+.PHONY: check-slvt check-sensor-ir checks
+check-slvt:
+	tclsh checks/slvt_share.tcl $(SLVT_INPUT)
+
+check-sensor-ir:
+	tclsh checks/sensor_ir.tcl $(SIGNOFF_OUT)/ir $(IR_SUPPLY_V)
+
+checks: check-scan check-slvt check-clocks check-sensor-ir
