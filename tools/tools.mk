@@ -127,3 +127,39 @@ reset-sim:
 	    $(MACRO_MODELS) $(RESET_BENCH) --top $(RESET_BENCH_TOP) --seed $(RESET_SEED) \
 	    > $(RESET_DIR)/sim.log 2>&1 || { tail -20 $(RESET_DIR)/sim.log; exit 1; }
 	@tail -3 $(RESET_DIR)/sim.log
+
+# Scan shift through every chain of a stitched netlist, with the chain list of the placement
+# that stitched it. The kit models RVT only, so the other flavours get renamed copies.
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_CHAIN_LIST ?= $(FLOW_BUILD)/place/scan_chains.txt
+SCAN_DIR = $(BUILD)/checks/scan_shift
+SCAN_TIMEOUT ?= 3600
+
+.PHONY: check-scan
+check-scan:
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)/cells
+	for model in $(CELL_MODELS) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v; do \
+	    cp $$model $(SCAN_DIR)/cells/; \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(SCAN_DIR)/cells/L_$$(basename $$model); \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(SCAN_DIR)/cells/SL_$$(basename $$model); \
+	done
+	tclsh checks/scan_chains.tcl $(SCAN_CHAIN_LIST) $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains.hex; rules=$$?; \
+	timeout $(SCAN_TIMEOUT) $(SIM) $(SCAN_NETLIST) -nospecify $$(printf -- '-v %s ' $(SCAN_DIR)/cells/*.v) \
+	    $(MACRO_MODELS) tb/scan_shift_tb.sv --top scan_shift_tb --seed 1 +chains=$(SCAN_DIR)/scan_chains.hex \
+	    > $(SCAN_DIR)/sim.log 2>&1; shift=$$?; \
+	grep -E 'PASS scan_shift|FAIL scan_shift|^chain [0-9]+:' $(SCAN_DIR)/sim.log || tail -5 $(SCAN_DIR)/sim.log; \
+	test $$rules -eq 0 && test $$shift -eq 0 && grep -q '^PASS scan_shift' $(SCAN_DIR)/sim.log
+
+# Clock insertion delay and skew at the flops, on a database after the clock tree
+CLOCK_CHECK_STAGE ?= cts
+CLOCK_CHECK_LOG = $(FLOW_BUILD)/$(CLOCK_CHECK_STAGE)/clock_skew.log
+
+.PHONY: check-clocks
+check-clocks: $(FLOW_BUILD)/$(CLOCK_CHECK_STAGE)/$(DESIGN).odb
+	FLOW_STAGE_DIR=$(FLOW_BUILD)/checks CLOCK_CHECK_STAGE=$(CLOCK_CHECK_STAGE) \
+	CLOCK_CHECK_TABLE=$(FLOW_BUILD)/$(CLOCK_CHECK_STAGE)/clock_skew.txt \
+	    $(PNR) checks/clock_skew.tcl > $(CLOCK_CHECK_LOG) 2>&1; status=$$?; \
+	cat $(FLOW_BUILD)/$(CLOCK_CHECK_STAGE)/clock_skew.txt 2>/dev/null; \
+	grep -E '^(PASS|FAIL) clock_skew' $(CLOCK_CHECK_LOG) || tail -5 $(CLOCK_CHECK_LOG); \
+	test $$status -eq 0 && grep -q '^PASS clock_skew' $(CLOCK_CHECK_LOG)
