@@ -14,6 +14,7 @@ module bank_pipe
 ) (
   input  logic          clk,
   input  logic          reset_n,
+  input  logic          scan_en,
 
   // reports
   input  logic          report_valid,
@@ -203,7 +204,18 @@ module bank_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Datapath registers load only while their stage takes an operation, so each group runs on a clock gated
+  // with that condition. Nothing reads them without the stage's valid bit, so they may hold stale values.
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (request_valid),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (queue_push) begin
       queue[queue_tail] <= incoming;
     end
@@ -274,7 +286,20 @@ module bank_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Issue registers
+  logic issue_load;
+  logic issue_clk;
+
+  assign issue_load = report_valid || head_valid || config_valid || row_pending || init_running;
+
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_load),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     if (report_valid) begin
       issue_index <= report.local_index[LOCAL_BITS-1:0];
     end
@@ -298,9 +323,12 @@ module bank_pipe
     else begin
       history_address <= row_address;
     end
-    history_clear <= init_running;
 
     contract_address <= take_queue ? head.index : config_index;
+  end
+
+  always_ff @(posedge clk) begin
+    history_clear <= init_running;
   end
 
   // Memories
@@ -368,6 +396,22 @@ module bank_pipe
     read_hit_loop <= read_writer && read_index == issue_index;
     read_hit_write <= loop_writer && loop_index == issue_index;
     read_hit_last <= write_enable && write_index == issue_index;
+  end
+
+  // Read registers
+  logic read_load;
+  logic read_clk;
+
+  assign read_load = estimate_read || issue_config;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_index <= issue_index;
     read_map_number <= issue_map_number;
     read_backlog <= issue_backlog;
@@ -455,6 +499,22 @@ module bank_pipe
 
   always_ff @(posedge clk) begin
     loop_hit <= read_hit_loop;
+  end
+
+  // Loop registers
+  logic loop_load;
+  logic loop_clk;
+
+  assign loop_load = read_report || read_grant || read_sweep || read_final || read_estimate || read_config;
+
+  clock_gate u_loop_gate (
+    .clk         (clk),
+    .enable      (loop_load),
+    .test_enable (scan_en),
+    .gated_clk   (loop_clk)
+  );
+
+  always_ff @(posedge loop_clk) begin
     loop_index <= read_index;
     loop_level <= read_level;
     loop_request <= read_request;
@@ -565,16 +625,28 @@ module bank_pipe
   assign final_result.frame_grant = loop_row.frame_grant;
   assign final_result.onu = loop_contract.onu;
 
+  logic loop_result;
+  logic result_clk;
+
+  assign loop_result = loop_grant || loop_sweep || loop_final;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       result_valid <= 1'b0;
     end
     else begin
-      result_valid <= loop_grant || loop_sweep || loop_final;
+      result_valid <= loop_result;
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (loop_result),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (loop_grant) begin
       result_op <= OP_GRANT;
       result_value <= grant_result;
@@ -606,20 +678,51 @@ module bank_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_load;
+  logic write_clk;
+  logic last_clk;
+
+  assign write_load = loop_writer || init_running;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_index <= init_running ? init_count[LOCAL_BITS-1:0] : loop_index;
     write_row <= init_running ? estimate_row_t'(64'd0) : next_row;
+  end
+
+  // Only a read in the cycle of a write takes the last row
+  clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
     last_row <= write_row;
   end
 
   // Snapshot gathering
 
+  logic gather_clk;
+
+  clock_gate u_gather_gate (
+    .clk         (clk),
+    .enable      (loop_final),
+    .test_enable (scan_en),
+    .gated_clk   (gather_clk)
+  );
+
   // The final pass visits a bank's indices in order, so four finals fill one history row before it is written whole
-  always_ff @(posedge clk) begin
-    if (loop_final) begin
-      gather_row[16 * loop_index[1:0] +: 16] <= loop_row.granted_total[18:3];
-    end
-    if (loop_final && loop_index[1:0] == 2'd3) begin
+  always_ff @(posedge gather_clk) begin
+    gather_row[16 * loop_index[1:0] +: 16] <= loop_row.granted_total[18:3];
+    if (loop_index[1:0] == 2'd3) begin
       row_address <= {map_number, loop_index[LOCAL_BITS-1:2]};
     end
   end

@@ -64,7 +64,6 @@ module flexen_dba
   logic core_reset_n;
   logic axi_reset_async_n;
   logic axi_reset_n;
-  logic sensor_reset_async_n;
   logic sensor_reset_n;
 
   // Core status seen by the AXI side
@@ -187,11 +186,12 @@ module flexen_dba
     .reset_sync_n  (axi_reset_n)
   );
 
+  // The sensor domain drives no pin handshake, so its asynchronous reset is left open
   reset_sync u_sensor_reset (
     .clk           (sensor_clk),
     .reset_n_in    (sensor_rst_n),
     .scan_mode     (scan_mode),
-    .reset_async_n (sensor_reset_async_n),
+    .reset_async_n (),
     .reset_sync_n  (sensor_reset_n)
   );
 
@@ -277,6 +277,7 @@ module flexen_dba
     ) u_bank (
       .clk                 (clk),
       .reset_n             (core_reset_n),
+      .scan_en             (scan_en),
       .report_valid        (bank_report_valid[b]),
       .report              (bank_report[b]),
       .request_valid       (bank_request_valid[b]),
@@ -341,6 +342,7 @@ module flexen_dba
   map_build u_map (
     .clk                       (clk),
     .reset_n                   (core_reset_n),
+    .scan_en                   (scan_en),
     .frame_start               (frame_start),
     .final_start               (final_start),
     .final_map_number          (frame_map_number),
@@ -462,11 +464,7 @@ module flexen_dba
   assign s_axi_arready = axi_arready && axi_reset_async_n;
   assign s_axi_rvalid = axi_rvalid && axi_reset_async_n;
 
-  // Scan chains are stitched in the layout, no unit holds a clock gate yet, and the sensor domain
-  // drives no pin handshake
-  logic unused_inputs;
-
+  // Scan chains are stitched in the layout, which also connects scan_in
   assign scan_out = 16'd0;
-  assign unused_inputs = ^{scan_in, scan_en, sensor_reset_async_n};
 
 endmodule

@@ -8,6 +8,7 @@ module map_build #(
 ) (
   input  logic                      clk,
   input  logic                      reset_n,
+  input  logic                      scan_en,
 
   input  logic                      frame_start,
   input  logic                      final_start,
@@ -66,7 +67,18 @@ module map_build #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Datapath registers load only while their stage takes a structure or an access, so each group runs on a
+  // clock gated with that condition. Nothing reads them without the stage's valid bit.
+  logic s1_clk;
+
+  clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (final_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
     s1_index <= final_index;
     s1_grant <= final_result.frame_grant;
     s1_onu <= final_result.onu;
@@ -113,12 +125,33 @@ module map_build #(
   always_ff @(posedge clk) begin
     if (access_start) begin
       access_write <= profile_access_write;
-      access_index <= profile_access_index;
-      access_write_data <= profile_access_write_data;
     end
-    if (access_read_last) begin
-      profile_access_read_data <= profile_read_data;
-    end
+  end
+
+  logic access_clk;
+  logic reply_clk;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_start),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_index <= profile_access_index;
+    access_write_data <= profile_access_write_data;
+  end
+
+  clock_gate u_reply_gate (
+    .clk         (clk),
+    .enable      (access_read_last),
+    .test_enable (scan_en),
+    .gated_clk   (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
+    profile_access_read_data <= profile_read_data;
   end
 
   // Profile memory: final pass first, then the bridge, then the scheduler's lookup
@@ -164,7 +197,16 @@ module map_build #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic s2_clk;
+
+  clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
     s2_alloc_id <= 14'(s1_index) + alloc_base;
     s2_grant <= s1_grant;
     s2_onu <= s1_onu;
@@ -193,8 +235,17 @@ module map_build #(
     end
   end
 
+  logic s3_clk;
+
+  clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
   // The burst increment is added here, off the running-time loop
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s3_clk) begin
     s3_alloc_id <= s2_alloc_id;
     s3_grant <= s2_grant;
     s3_onu <= s2_onu;
@@ -231,14 +282,34 @@ module map_build #(
   always_ff @(posedge clk) begin
     if (final_start) begin
       build_buffer <= final_map_number[0];
+      structure_count <= 10'd0;
+    end
+    else if (keep) begin
+      structure_count <= structure_count + 10'd1;
+    end
+  end
+
+  // The running time and stage 4 share a gate, opened by the structure in stage 3 or a new map
+  logic place_load;
+  logic place_clk;
+
+  assign place_load = s3_valid || final_start;
+
+  clock_gate u_place_gate (
+    .clk         (clk),
+    .enable      (place_load),
+    .test_enable (scan_en),
+    .gated_clk   (place_clk)
+  );
+
+  always_ff @(posedge place_clk) begin
+    if (final_start) begin
       running_time <= 16'd0;
       remaining_time <= final_frame_length;
-      structure_count <= 10'd0;
     end
     else if (keep) begin
       running_time <= end_time;
       remaining_time <= slack[15:0];
-      structure_count <= structure_count + 10'd1;
       last_onu <= s3_onu;
     end
   end
@@ -261,7 +332,7 @@ module map_build #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge place_clk) begin
     s4_header <= {s3_alloc_id, 1'b1, burst_start && s3_ploam, start_time, s3_grant,
                   burst_start && s3_fwi, s3_profile};
     s4_slot <= structure_count[8:0];
@@ -420,7 +491,20 @@ module map_build #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The pin register's load depends on map_ready, which arrives late, so the gate takes the wider condition
+  logic stream_load;
+  logic stream_clk;
+
+  assign stream_load = arrive || !skid_empty;
+
+  clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (stream_load),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk) begin
     if (arrive) begin
       skid_word[skid_write] <= arrive_word;
     end
