@@ -59,6 +59,9 @@ set_output_delay {*}$outside -max 365 $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
 
 # Scan ports on clk, chains 0 to 13
+# The layout ANDs every scan_in and scan_out with scan_mode, which is 0 here, so the scan
+# ports carry a constant and no path through them is timed in this mode. The delays stay
+# for the port budgets, and the shift mode times these paths.
 set_input_delay {*}$outside -max 910 $core_scan_inputs
 set_input_delay {*}$outside -min 0 $core_scan_inputs
 set_output_delay {*}$outside -max 910 $core_scan_outputs

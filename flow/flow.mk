@@ -9,8 +9,10 @@ FLOW_BLOCK ?= flexen_dba
 FLOW_BUILD ?= build/$(FLOW_BLOCK)
 FLOW_NETLIST ?= $(FLOW_BUILD)/synth/synth.v
 FLOW_SDC ?= constraints/$(FLOW_BLOCK).func.sdc
+FLOW_SHIFT_SDC ?= constraints/$(FLOW_BLOCK).shift.sdc
 FLOW_SENSOR_LEF ?= views/pvt_sensor.lef
 FLOW_SENSOR_LIB_SLOW ?= views/pvt_sensor_ss.lib
+FLOW_SENSOR_LIB_TYPICAL ?= views/pvt_sensor_tt.lib
 FLOW_SENSOR_LIB_FAST ?= views/pvt_sensor_ff.lib
 FLOW_THREADS ?= 4
 FLOW_ECO_DIR ?= eco/$(FLOW_BLOCK)/layout
@@ -27,8 +29,10 @@ export FLOW_BLOCK
 export FLOW_BUILD := $(abspath $(FLOW_BUILD))
 export FLOW_NETLIST := $(abspath $(FLOW_NETLIST))
 export FLOW_SDC := $(if $(FLOW_SDC),$(abspath $(FLOW_SDC)))
+export FLOW_SHIFT_SDC := $(if $(FLOW_SHIFT_SDC),$(abspath $(FLOW_SHIFT_SDC)))
 export FLOW_SENSOR_LEF := $(abspath $(FLOW_SENSOR_LEF))
 export FLOW_SENSOR_LIB_SLOW := $(abspath $(FLOW_SENSOR_LIB_SLOW))
+export FLOW_SENSOR_LIB_TYPICAL := $(abspath $(FLOW_SENSOR_LIB_TYPICAL))
 export FLOW_SENSOR_LIB_FAST := $(abspath $(FLOW_SENSOR_LIB_FAST))
 export FLOW_THREADS
 export FLOW_ECO_DIR := $(abspath $(FLOW_ECO_DIR))
@@ -36,18 +40,20 @@ export FLOW_CELL_AREA
 
 FLOW_SCRIPTS := $(FLOW_DIR)/$(FLOW_BLOCK)
 FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(FLOW_SCRIPTS)/config.tcl $(FLOW_DIR)/flow.mk
+# Behind the trees the shift constraints are timed too
+FLOW_TREE_COMMON := $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 
 # Inputs of each stage
 floorplan_inputs := $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SENSOR_LEF) $(FLOW_COMMON) \
     $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/pins.tcl \
     $(FLOW_SCRIPTS)/south_pin_order.txt $(FLOW_DIR)/scan_swap.tcl
-place_inputs := $(FLOW_BUILD)/floorplan/$(FLOW_BLOCK).odb $(FLOW_COMMON) \
+place_inputs := $(FLOW_BUILD)/floorplan/$(FLOW_BLOCK).odb $(FLOW_COMMON) $(FLOW_SDC) \
     $(FLOW_SCRIPTS)/place.tcl $(FLOW_DIR)/scan_stitch.tcl
-cts_inputs := $(FLOW_BUILD)/place/$(FLOW_BLOCK).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/clock.tcl
-route_inputs := $(FLOW_BUILD)/cts/$(FLOW_BLOCK).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/route.tcl
-eco_inputs := $(FLOW_BUILD)/route/$(FLOW_BLOCK).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl \
+cts_inputs := $(FLOW_BUILD)/place/$(FLOW_BLOCK).odb $(FLOW_TREE_COMMON) $(FLOW_SCRIPTS)/clock.tcl
+route_inputs := $(FLOW_BUILD)/cts/$(FLOW_BLOCK).odb $(FLOW_TREE_COMMON) $(FLOW_SCRIPTS)/route.tcl
+eco_inputs := $(FLOW_BUILD)/route/$(FLOW_BLOCK).odb $(FLOW_TREE_COMMON) $(FLOW_SCRIPTS)/eco.tcl \
     $(sort $(wildcard $(FLOW_ECO_DIR)/*.tcl))
-final_inputs := $(FLOW_BUILD)/eco/$(FLOW_BLOCK).odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl
+final_inputs := $(FLOW_BUILD)/eco/$(FLOW_BLOCK).odb $(FLOW_TREE_COMMON) $(FLOW_DIR)/final.tcl
 
 floorplan_script := $(FLOW_SCRIPTS)/floorplan.tcl
 place_script := $(FLOW_SCRIPTS)/place.tcl
@@ -90,6 +96,41 @@ $(FLOW_GDS): $(FLOW_BUILD)/final/$(FLOW_BLOCK).odb $(FLOW_DIR)/merge_gds.py
 
 .PHONY: gds
 gds: $(FLOW_GDS)
+
+# Hand-off views from the final database: abstract, a timing model for each corner written
+# in a session of its own, netlist, parasitics, both constraint files and the GDS
+FLOW_VIEWS := $(FLOW_BUILD)/views
+FLOW_FINAL := $(FLOW_BUILD)/final/$(FLOW_BLOCK)
+FLOW_VIEW_INPUTS := $(FLOW_FINAL).odb $(FLOW_COMMON) $(FLOW_DIR)/views.tcl
+FLOW_VIEW_COPIES := $(addprefix $(FLOW_VIEWS)/$(FLOW_BLOCK),.v .spef .gds) \
+    $(addprefix $(FLOW_VIEWS)/,$(notdir $(FLOW_SDC) $(FLOW_SHIFT_SDC)))
+FLOW_VIEW_FILES := $(FLOW_VIEWS)/$(FLOW_BLOCK).lef $(foreach suffix,ss tt ff,$(FLOW_VIEWS)/$(FLOW_BLOCK)_$(suffix).lib) \
+    $(FLOW_VIEW_COPIES)
+
+define flow_view
+$(FLOW_VIEWS)/$(2): $(FLOW_VIEW_INPUTS) $(3)
+	@mkdir -p $(FLOW_VIEWS)/work
+	FLOW_STAGE_DIR=$(FLOW_VIEWS)/work FLOW_VIEW_DIR=$(FLOW_VIEWS) FLOW_VIEW=$(1) FLOW_CORNERS=$(if $(filter abstract,$(1)),,$(1)) \
+	    $(PNR) $(FLOW_DIR)/views.tcl > $(FLOW_VIEWS)/work/$(1).log 2>&1 || { tail -20 $(FLOW_VIEWS)/work/$(1).log; rm -f $$@; exit 1; }
+	@test -s $$@
+endef
+$(eval $(call flow_view,abstract,$(FLOW_BLOCK).lef))
+$(eval $(call flow_view,slow,$(FLOW_BLOCK)_ss.lib,$(FLOW_FINAL).spef $(FLOW_SDC)))
+$(eval $(call flow_view,typical,$(FLOW_BLOCK)_tt.lib,$(FLOW_FINAL).spef $(FLOW_SDC)))
+$(eval $(call flow_view,fast,$(FLOW_BLOCK)_ff.lib,$(FLOW_FINAL).spef $(FLOW_SDC)))
+
+$(FLOW_FINAL).v $(FLOW_FINAL).spef: $(FLOW_FINAL).odb ;
+$(FLOW_VIEWS)/$(FLOW_BLOCK).v: $(FLOW_FINAL).v
+$(FLOW_VIEWS)/$(FLOW_BLOCK).spef: $(FLOW_FINAL).spef
+$(FLOW_VIEWS)/$(FLOW_BLOCK).gds: $(FLOW_GDS)
+$(FLOW_VIEWS)/$(notdir $(FLOW_SDC)): $(FLOW_SDC)
+$(FLOW_VIEWS)/$(notdir $(FLOW_SHIFT_SDC)): $(FLOW_SHIFT_SDC)
+$(FLOW_VIEW_COPIES):
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: views
+views: $(FLOW_VIEW_FILES)
 
 # Picture of a stage
 .PHONY: picture

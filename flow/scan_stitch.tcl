@@ -31,6 +31,99 @@ proc output_net {inst pin} {
     return $net
 }
 
+# A net that has lost its last load goes, and its driver with it, back through
+# buffers, inverters and tie cells until a net that still has loads.
+proc remove_dead_logic {net} {
+    set removed 0
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+            break
+        }
+        set driver ""
+        set loads 0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            } elseif {[$term isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > 0} {
+            break
+        }
+        set next "NULL"
+        if {$driver ne ""} {
+            set inputs {}
+            set outputs 0
+            foreach term [$driver getITerms] {
+                if {[$term isInputSignal]} {
+                    lappend inputs $term
+                } elseif {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                    incr outputs
+                }
+            }
+            if {[[$driver getMaster] isBlock] || [is_flop $driver] || [llength $inputs] > 1 || $outputs > 1} {
+                break
+            }
+            if {[llength $inputs] == 1} {
+                set next [[lindex $inputs 0] getNet]
+            }
+            odb::dbInst_destroy $driver
+            incr removed
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
+    return $removed
+}
+
+# Output port on a net of its own, with whatever drove it before removed
+proc free_output_port {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set removed 0
+    set old_net [$bterm getNet]
+    if {$old_net ne "NULL"} {
+        $bterm disconnect
+        set removed [remove_dead_logic $old_net]
+        set survivor [$block findNet $name]
+        if {$survivor ne "NULL"} {
+            $survivor rename ${name}_internal
+        }
+    }
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+    return [list $net $removed]
+}
+
+# New cell with its inputs on the given nets, driving a new net or the given one
+proc add_cell {master name inputs output location} {
+    set block [ord::get_db_block]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    foreach {pin net} $inputs {
+        [$cell findITerm $pin] connect $net
+    }
+    if {$output eq ""} {
+        set output [odb::dbNet_create $block ${name}_net]
+    }
+    [$cell findITerm Y] connect $output
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
+    return $output
+}
+
+# Core point beside a port on the west edge
+proc beside_port {name} {
+    set block [ord::get_db_block]
+    set box [[$block findBTerm $name] getBBox]
+    set core [$block getCoreArea]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [dbu 0.27])}]
+    return [list [$core xMin] $y]
+}
+
 # One new cell between a driver's net and some of its loads
 proc insert_driver {master loads parent name} {
     set block [ord::get_db_block]
@@ -122,36 +215,40 @@ foreach {clock count} $scan_chains {
 
 # Stitching
 # The ASAP7 scan flop has only QN, so every hop inverts. A chain of odd length ends in
-# an inverter, an even one in a buffer, and scan_out repeats scan_in after as many
-# cycles as the chain is long.
+# an inverter, and scan_out repeats scan_in after as many cycles as the chain is long.
+# Both chain ends are ANDed with scan_mode. In the mission mode scan_mode is 0, so the
+# scan ports carry a constant and have no timed path there. Chains 0 to 13 could never
+# meet the mission mode's port budgets on clk, and shift times them against the
+# tester's.
 set scan_enable [port_net scan_en]
+set scan_mode [port_net scan_mode]
 set report [open $stage_dir/scan_chains.txt w]
 set index 0
+set removed 0
 foreach chain $chains {
     lassign $chain clock flops
     if {[llength $flops] == 0} {
         error "scan chain $index on $clock is empty"
     }
-    set previous [port_net scan_in\[$index\]]
+    set in_port scan_in\[$index\]
+    set previous [add_cell AND2x2_ASAP7_75t_R scan_in_gate_$index \
+        [list A [port_net $in_port] B $scan_mode] "" [beside_port $in_port]]
     foreach flop $flops {
         [$flop findITerm SI] connect $previous
         [$flop findITerm SE] connect $scan_enable
         set previous [output_net $flop QN]
     }
 
-    set out_net [port_net scan_out\[$index\]]
-    foreach term [$out_net getITerms] {
-        if {[string match TIELO* [[[$term getInst] getMaster] getName]]} {
-            odb::dbInst_destroy [$term getInst]
-        }
-    }
+    set out_port scan_out\[$index\]
+    lassign [free_output_port $out_port] out_net dead_cells
+    incr removed $dead_cells
     set inverting [expr {[llength $flops] % 2}]
-    set master [$db findMaster [expr {$inverting ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]]
-    set driver [odb::dbInst_create $block $master scan_out_driver_$index]
-    [$driver findITerm A] connect $previous
-    [$driver findITerm Y] connect $out_net
-    $driver setLocation {*}[location [lindex $flops end]]
-    $driver setPlacementStatus PLACED
+    if {$inverting} {
+        set previous [add_cell INVx2_ASAP7_75t_R scan_out_inverter_$index \
+            [list A $previous] "" [location [lindex $flops end]]]
+    }
+    add_cell AND2x2_ASAP7_75t_R scan_out_gate_$index [list A $previous B $scan_mode] $out_net \
+        [beside_port $out_port]
 
     puts $report "chain $index clock $clock length [llength $flops] output [expr {$inverting ? "inverter" : "buffer"}]"
     foreach flop $flops {
@@ -163,6 +260,7 @@ close $report
 if {$index != 16} {
     error "made $index scan chains, not 16"
 }
+puts "Scan: $removed cells that drove scan_out removed"
 
 # scan_en buffer tree
 # Loads are grouped in square tiles sized for the fanout, one buffer a group, level by

@@ -46,7 +46,8 @@ proc wire_shapes {net} {
     return $shapes
 }
 
-# The flop or port behind a net, through cells of one input
+# The flop or port behind a net, through cells of one input and through the scan_mode
+# gates at the chain ends
 proc net_source {net} {
     for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -67,6 +68,12 @@ proc net_source {net} {
             return [list $driver]
         }
         set inputs [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+        if {[llength $inputs] == 2} {
+            set gated [lmap term $inputs {expr {[net_source [$term getNet]] eq {port scan_mode} ? [continue] : $term}}]
+            if {[llength $gated] == 1} {
+                set inputs $gated
+            }
+        }
         if {[llength $inputs] != 1} {
             return {}
         }
@@ -339,7 +346,7 @@ if {[catch {
         "burst profiles at the west end of the map buffer row, R0"
 
     # Scan chains: traced back from each scan_out through the SI pins to scan_in, through
-    # any buffers and inverters that repair put in between
+    # any buffers and inverters that repair put in between and the scan_mode gates
     set expected_clocks {}
     foreach {clock count} $scan_chains {
         lappend expected_clocks {*}[lrepeat $count $clock]

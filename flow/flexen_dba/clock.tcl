@@ -75,13 +75,19 @@ set_wire_rc -clock -layer $clock_layer
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_tree_buffers -max_skew $clock_max_skew
 
 # SRAM clock pins onto the register tree
-# Each SRAM takes its clock a few buffer levels (sram_clock_lead) above the leaf of
-# its nearest launching register. The earlier clock gives its inputs part of the 50 ps
-# of hold that they need, and its read paths as much again in setup.
+# Each SRAM clock pin gets a buffer of its own, fed from the tree sram_clock_lead
+# levels above the leaf of its nearest launching register. A macro
+# clock pin loads a net as much as 50 flops do, and hung on the tree directly a few
+# of them slowed every register behind that net by up to 170 ps. The earlier clock
+# gives the SRAM inputs part of the 50 ps of hold that they need, and the read paths
+# as much again in setup.
+set sram_index 0
 foreach item $sram_clocks {
     lassign $item name pin peers
     set inst [$block findInst $name]
-    lassign [centre $inst] x y
+    set pin_box [[$inst findITerm $pin] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best ""
     set best_distance 0
     foreach peer $peers {
@@ -93,14 +99,163 @@ foreach item $sram_clocks {
         }
     }
     set net [[[$block findInst $best] findITerm CLK] getNet]
+    set below [$block findInst $best]
     for {set level 0} {$level < $sram_clock_lead} {incr level} {
         set driver [driver_of $net]
         if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
             break
         }
+        set below $driver
         set net [[$driver findITerm A] getNet]
     }
-    [$inst findITerm $pin] connect $net
+
+    # The new buffer stands beside the tree cell that it parallels, so that the tree
+    # net gains no wire and the buffer drives the run to the SRAM.
+    lassign [centre $below] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$sram_index]
+    set sram_net [odb::dbNet_create $block sram_clock_net_$sram_index]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $sram_net
+    [$inst findITerm $pin] connect $sram_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr sram_index
+}
+
+# Tree trim
+# The tree builder balances the branches behind the clock gates only coarsely (they
+# came out about 10 ps later than the free ones), and the SRAM buffers load the trunk
+# unevenly. Going down the tree level by level, each buffer and clock gate is resized,
+# or given another threshold flavour, to bring the mean arrival of the registers below
+# it nearest the clock's mean, without passing the slew limit at its loads.
+proc tree_cells {pin depth} {
+    set found {}
+    set registers {}
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set master [get_property $cell ref_name]
+        if {[regexp {^(DFF|SDF)} $master]} {
+            lappend registers $load
+        } elseif {[regexp {^(BUF|ICG)} $master]} {
+            set output [get_pins -of_objects $cell -filter "direction == output"]
+            lassign [tree_cells $output [expr {$depth + 1}]] below below_registers
+            set found [concat $found $below]
+            if {[llength $below_registers] > 0} {
+                lappend found [list [get_full_name $cell] $depth $below_registers]
+            }
+            set registers [concat $registers $below_registers]
+        }
+    }
+    return [list $found $registers]
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+proc arrival_error {pins target} {
+    return [expr {abs([mean_arrival $pins] - $target)}]
+}
+
+proc load_slew {cell} {
+    set slew 0.0
+    set output [get_pins -of_objects [get_cells $cell] -filter "direction == output"]
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set slew [expr {max($slew, [get_property $load slew_max_rise])}]
+    }
+    return $slew
+}
+
+# Master of the cell that brings its registers nearest the target; the cell keeps it
+proc best_master {cell pins target} {
+    set current [get_property [get_cells $cell] ref_name]
+    regexp {^(BUF|ICG)} $current -> family
+    set best $current
+    set best_error [arrival_error $pins $target]
+    foreach size [dict get $::clock_trim_cells $family] {
+        foreach vt $::clock_trim_flavours {
+            set candidate ${size}_ASAP7_75t_$vt
+            if {$candidate eq $current || [get_lib_cells -quiet */$candidate] eq ""} {
+                continue
+            }
+            replace_cell $cell $candidate
+            set error [arrival_error $pins $target]
+            if {$error < $best_error && [load_slew $cell] <= $::clock_trim_slew} {
+                set best $candidate
+                set best_error $error
+            }
+        }
+    }
+    replace_cell $cell $best
+    return [list $best $best_error]
+}
+
+# A leaf that stays early with its slowest allowed size gets a delay buffer ahead of it.
+proc delay_leaf {cell pins target} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $cell]
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    set master [get_property [get_cells $cell] ref_name]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_trim_delay] ${cell}_delay]
+    set delayed [odb::dbNet_create $block ${cell}_delayed]
+    $delayed setSigType CLOCK
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delayed
+    $input disconnect
+    $input connect $delayed
+    set box [$inst getBBox]
+    $delay setLocation [$box xMin] [$box yMin]
+    $delay setPlacementStatus PLACED
+    lassign [best_master $cell $pins $target] best error
+    if {$error < $::clock_trim_tolerance} {
+        return 1
+    }
+    $input disconnect
+    $input connect $net
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delayed
+    replace_cell $cell $master
+    return 0
+}
+
+proc trim_tree {clock} {
+    lassign [tree_cells [get_ports $clock] 0] cells registers
+    set target [mean_arrival $registers]
+    set changed 0
+    set delayed 0
+    foreach item [lsort -integer -index 1 $cells] {
+        lassign $item cell depth pins
+        if {[arrival_error $pins $target] <= $::clock_trim_tolerance} {
+            continue
+        }
+        set current [get_property [get_cells $cell] ref_name]
+        if {![regexp {^(BUF|ICG)[^_]*_ASAP7_75t_(R|L|SL)$} $current -> family]} {
+            continue
+        }
+        lassign [best_master $cell $pins $target] best error
+        if {$best ne $current} {
+            incr changed
+        }
+        set leaf [expr {[llength [get_pins -of_objects [get_nets -of_objects \
+            [get_pins -of_objects [get_cells $cell] -filter "direction == output"]] -filter "direction == input"]] == [llength $pins]}]
+        if {$family eq "BUF" && $leaf && $error > $::clock_trim_tolerance && [mean_arrival $pins] < $target} {
+            incr delayed [delay_leaf $cell $pins $target]
+        }
+    }
+    return [list $target $changed $delayed]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach clock $balanced_clocks {
+    lassign [trim_tree $clock] target changed delayed
+    puts [format "Tree trim %s: mean %.1f ps, %d cells changed, %d leaves delayed" $clock $target $changed $delayed]
 }
 
 # clk and axi_clk balanced
@@ -150,12 +305,9 @@ puts [format "Clock balance: %s %.1f ps, %s %.1f ps, %d buffers added" \
 
 # Timing repair behind the trees
 # The constraints are read again, so that port delays count from the registers' mean
-# clock arrival on the new trees.
+# clock arrival on the new trees, and the shift mode joins.
 set ::clock_tree_built 1
-if {$::env(FLOW_SDC) ne ""} {
-    read_sdc $::env(FLOW_SDC)
-}
-set_propagated_clock [all_clocks]
+read_constraints
 estimate_parasitics -placement
 repair_timing -setup
 set cells_before [llength [$block getInsts]]
@@ -167,4 +319,5 @@ check_placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+report_scenes
 save_stage

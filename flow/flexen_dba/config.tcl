@@ -59,6 +59,15 @@ set balanced_clocks {clk axi_clk}
 set balance_buffer BUFx4_ASAP7_75t_R
 set balance_step 10.0
 set sram_clock_lead 2
+set sram_clock_buffer BUFx8_ASAP7_75t_R
+set clock_trim_cells {
+    BUF {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+    ICG {ICGx2p67DC ICGx4DC ICGx5p33DC ICGx6p67DC ICGx8DC}
+}
+set clock_trim_flavours {R L SL}
+set clock_trim_delay BUFx2_ASAP7_75t_R
+set clock_trim_tolerance 3.0
+set clock_trim_slew 60.0
 set hold_margin 5
 
 # Routing

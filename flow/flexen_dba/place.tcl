@@ -11,6 +11,12 @@ global_placement -density $place_density -timing_driven
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# Port buffers and electrical repair
+# scan_en and scan_mode are constants in both modes, and repair passes constant nets by,
+# yet the scan_en tree runs across the die and must keep the slew limit. Their case
+# analysis is lifted here; the next stage reads the constraints afresh.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

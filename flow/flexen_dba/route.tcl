@@ -11,8 +11,11 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_report_file $stage_dir/congestion.rpt
 
 estimate_parasitics -global_routing
+report_scenes
 repair_timing -setup
+set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
+puts "Hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -25,4 +28,5 @@ global_connect
 
 report_worst_slack -max
 report_worst_slack -min
+report_scenes
 save_stage
