@@ -163,3 +163,10 @@ check-clocks: $(FLOW_BUILD)/$(CLOCK_CHECK_STAGE)/$(DESIGN).odb
 	cat $(FLOW_BUILD)/$(CLOCK_CHECK_STAGE)/clock_skew.txt 2>/dev/null; \
 	grep -E '^(PASS|FAIL) clock_skew' $(CLOCK_CHECK_LOG) || tail -5 $(CLOCK_CHECK_LOG); \
 	test $$status -eq 0 && grep -q '^PASS clock_skew' $(CLOCK_CHECK_LOG)
+
+# The four tools named above must be installed; CI checks this before the build
+.PHONY: tool-check
+tool-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	    command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool" >&2; exit 1; }; \
+	done
