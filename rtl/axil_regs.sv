@@ -535,7 +535,7 @@ module axil_regs #(
   end
 
   // Handshake rules
-  assert property (@(posedge axi_clk) disable iff (!reset_n) (state == ACCEPT) |-> (access_write ? (s_axi_awvalid && s_axi_wvalid) : s_axi_arvalid));
-  assert property (@(posedge axi_clk) disable iff (!reset_n) $rose(config_request) |-> !$past(config_ack));
+  assert property (@(posedge axi_clk) disable iff (reset_n !== 1'b1) (state == ACCEPT) |-> (access_write ? (s_axi_awvalid && s_axi_wvalid) : s_axi_arvalid));
+  assert property (@(posedge axi_clk) disable iff (reset_n !== 1'b1) $rose(config_request) |-> !$past(config_ack));
 
 endmodule

@@ -761,29 +761,29 @@ module bank_pipe
   // Design rules
 
   // Every report enters the pipeline at once and is written four cycles after it reaches the bank
-  assert property (@(posedge clk) disable iff (!reset_n) report_valid |=> issue_report);
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) report_valid |=> issue_report);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     $past(report_valid, 4) |-> write_enable && write_index == $past(report.local_index[LOCAL_BITS-1:0], 4));
 
   // Nothing arrives before the memories are cleared
-  assert property (@(posedge clk) disable iff (!reset_n) !init_done |-> !report_valid && !request_valid && !config_valid);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !init_done |-> !report_valid && !request_valid && !config_valid);
 
   // The centre keeps to its credits, so the request queue never overflows
-  assert property (@(posedge clk) disable iff (!reset_n) request_valid |-> queue_count != 3'(CREDITS));
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) request_valid |-> queue_count != 3'(CREDITS));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     request_valid |-> request.op == OP_GRANT || request.op == OP_SWEEP || request.op == OP_FINAL);
 
   // Only reports are forwarded in the loop or from the write register
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (read_grant || read_sweep || read_final || read_estimate) |-> !read_hit_loop && !read_hit_write);
 
   // One user for each single-port memory, and one operation in each stage
-  assert property (@(posedge clk) disable iff (!reset_n) history_write |-> !issue_report);
-  assert property (@(posedge clk) disable iff (!reset_n) $onehot0({take_queue, take_config_contract}));
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) history_write |-> !issue_report);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0({take_queue, take_config_contract}));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     $onehot0({loop_report, loop_grant, loop_sweep, loop_final, loop_estimate}));
 
   // A completed row of snapshots is never overwritten before it is written
-  assert property (@(posedge clk) disable iff (!reset_n) loop_final |-> !row_pending);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) loop_final |-> !row_pending);
 
 endmodule

@@ -269,8 +269,8 @@ module bank_xbar
   assign profile_access_write_data = access_data[31:0];
 
   // Design rules
-  assert property (@(posedge clk) disable iff (!reset_n) $onehot0(bank_config_valid));
-  assert property (@(posedge clk) disable iff (!reset_n) $onehot0(bank_config_result_valid));
-  assert property (@(posedge clk) disable iff (!reset_n) bridge_state == BRIDGE_BANK |-> !profile_access_valid);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(bank_config_valid));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(bank_config_result_valid));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) bridge_state == BRIDGE_BANK |-> !profile_access_valid);
 
 endmodule

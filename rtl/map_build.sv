@@ -589,13 +589,13 @@ module map_build #(
   assign map_structures = {22'd0, last_structures};
 
   // Design rules
-  a_buffer_free: assert property (@(posedge clk) disable iff (!reset_n)
+  a_buffer_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     final_start |-> !buffer_busy[final_map_number[0]]);
-  a_map_size: assert property (@(posedge clk) disable iff (!reset_n)
+  a_map_size: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     keep |-> (structure_count < 10'(MAX_STRUCTURES)));
-  a_one_access: assert property (@(posedge clk) disable iff (!reset_n)
+  a_one_access: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     access_start |-> !access_pending);
-  a_skid_room: assert property (@(posedge clk) disable iff (!reset_n)
+  a_skid_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     skid_count != 2'd3);
 
 endmodule

@@ -136,7 +136,7 @@ module rpt_ingress
   end
 
   // Design rules
-  assert property (@(posedge clk) disable iff (!reset_n) !init_done |=> !ready);
-  assert property (@(posedge clk) disable iff (!reset_n) run_full |=> !ready);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !init_done |=> !ready);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) run_full |=> !ready);
 
 endmodule

@@ -506,8 +506,8 @@ module sched
 
     assign credit_ok[bank] = credit_count[bank] < CREDIT_BITS'(CREDITS);
 
-    credits_kept: assert property (@(posedge clk) disable iff (!reset_n) credit_count[bank] <= CREDIT_BITS'(CREDITS));
-    result_expected: assert property (@(posedge clk) disable iff (!reset_n) pop_any[bank] |-> head[27:25] == expected_op);
+    credits_kept: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) credit_count[bank] <= CREDIT_BITS'(CREDITS));
+    result_expected: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) pop_any[bank] |-> head[27:25] == expected_op);
   end
 
   always_comb begin
@@ -518,7 +518,7 @@ module sched
     endcase
   end
 
-  one_phase_issues: assert property (@(posedge clk) disable iff (!reset_n)
+  one_phase_issues: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     $onehot0({|sweep_issue, |grant_issue, |final_issue}));
 
 endmodule

@@ -56,7 +56,7 @@ module sched_fifo #(
     end
   end
 
-  push_not_full: assert property (@(posedge clk) disable iff (!reset_n) push |-> (!full || pop));
-  pop_not_empty: assert property (@(posedge clk) disable iff (!reset_n) pop |-> !empty);
+  push_not_full: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) push |-> (!full || pop));
+  pop_not_empty: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) pop |-> !empty);
 
 endmodule

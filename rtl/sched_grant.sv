@@ -423,11 +423,11 @@ module sched_grant
                    && lookup_empty && !lookup_wait && !lookup_credit_valid;
 
   // Design rules
-  structures_bounded: assert property (@(posedge clk) disable iff (!reset_n) structures <= 10'd512);
-  free_not_negative: assert property (@(posedge clk) disable iff (!reset_n) !free[FREE_BITS-1] || overhead_excess);
-  order_not_overflowed: assert property (@(posedge clk) disable iff (!reset_n) order_push |-> !order_full);
-  lookup_not_overflowed: assert property (@(posedge clk) disable iff (!reset_n) lookup_push |-> !lookup_full);
-  grant_within_request: assert property (@(posedge clk) disable iff (!reset_n) r1_valid |-> r1_grant <= r1_request);
-  cut_on_exact_free: assert property (@(posedge clk) disable iff (!reset_n) issue_cut |-> credit_total == '0);
+  structures_bounded: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) structures <= 10'd512);
+  free_not_negative: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !free[FREE_BITS-1] || overhead_excess);
+  order_not_overflowed: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) order_push |-> !order_full);
+  lookup_not_overflowed: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) lookup_push |-> !lookup_full);
+  grant_within_request: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) r1_valid |-> r1_grant <= r1_request);
+  cut_on_exact_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) issue_cut |-> credit_total == '0);
 
 endmodule

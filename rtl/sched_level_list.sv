@@ -134,8 +134,8 @@ module sched_level_list (
     .read_data  (read_data)
   );
 
-  no_read_during_write: assert property (@(posedge clk) disable iff (!reset_n) !(write_now && read_enable));
-  flush_alone: assert property (@(posedge clk) disable iff (!reset_n) flush |-> append_valid == 4'b0000);
-  list_not_overfilled: assert property (@(posedge clk) disable iff (!reset_n) entry_count <= 11'd1024);
+  no_read_during_write: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(write_now && read_enable));
+  flush_alone: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) flush |-> append_valid == 4'b0000);
+  list_not_overfilled: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) entry_count <= 11'd1024);
 
 endmodule

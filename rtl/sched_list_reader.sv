@@ -127,7 +127,7 @@ module sched_list_reader (
 
   assign exhausted = !active && !inflight && slot_count == 2'd0;
 
-  push_has_room: assert property (@(posedge clk) disable iff (!reset_n) slot_push |-> slot_count != 2'd2);
-  pop_has_entry: assert property (@(posedge clk) disable iff (!reset_n) entry_pop |-> entry_valid);
+  push_has_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) slot_push |-> slot_count != 2'd2);
+  pop_has_entry: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) entry_pop |-> entry_valid);
 
 endmodule
