@@ -63,7 +63,7 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 # Sources and bench, the early sign-off of the placed design, the flow through detailed routing
 # with its netlist proved against the RTL, and the floorplan and scan targets
 .PHONY: ci ci-bench ci-early ci-equiv early
-ci: ci-bench ci-early ci-equiv check-floorplan
+ci: ci-bench ci-early ci-equiv check-floorplan check-route
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
@@ -98,3 +98,8 @@ check-sensor-ir:
 	tclsh checks/sensor_ir.tcl $(SIGNOFF_OUT)/ir $(IR_SUPPLY_V)
 
 checks: check-scan check-slvt check-clocks check-sensor-ir
+
+# Routed stage: no router violation and no negative slack that signoff/pending does not list
+.PHONY: check-route
+check-route: route
+	tclsh checks/route_clean.tcl $(FLOW_BUILD)/route/route.log $(FLOW_BUILD)/route/route_drc.rpt signoff/pending

@@ -1,0 +1,61 @@
+# Routed stage: no router violation and no negative slack, unless signoff/pending lists it
+#   tclsh checks/route_clean.tcl ROUTE_LOG DRC_REPORT PENDING
+
+lassign $argv route_log drc_report pending_file
+if {[llength $argv] != 3} {
+    puts "FAIL route_clean usage: route_clean.tcl ROUTE_LOG DRC_REPORT PENDING"
+    exit 2
+}
+foreach file [list $route_log $drc_report] {
+    if {![file exists $file]} {
+        puts "FAIL route_clean cannot run: $file is missing"
+        exit 2
+    }
+}
+
+# Pending keys of this check
+set pending {}
+if {[file exists $pending_file]} {
+    set stream [open $pending_file]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\s*(route_drc|route_setup|route_hold)\s} $line -> key]} {
+            lappend pending $key
+        }
+    }
+    close $stream
+}
+
+# Router markers: each violation in the report starts with a line naming its type
+set stream [open $drc_report]
+set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+close $stream
+
+# Worst slack as the route stage printed it
+set stream [open $route_log]
+set text [read $stream]
+close $stream
+if {![regexp -line {^worst slack max (\S+)$} $text -> setup] || ![regexp -line {^worst slack min (\S+)$} $text -> hold]} {
+    puts "FAIL route_clean cannot run: no worst slack lines in $route_log"
+    exit 2
+}
+if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+    puts "FAIL route_clean cannot run: unreadable slack '$setup' '$hold'"
+    exit 2
+}
+
+set failures {}
+if {$markers > 0 && "route_drc" ni $pending} {
+    lappend failures "$markers router violations"
+}
+if {$setup < 0 && "route_setup" ni $pending} {
+    lappend failures "setup slack $setup ps"
+}
+if {$hold < 0 && "route_hold" ni $pending} {
+    lappend failures "hold slack $hold ps"
+}
+set figures "violations $markers, setup $setup ps, hold $hold ps"
+if {[llength $failures] > 0} {
+    puts "FAIL route_clean $figures: [join $failures {, }]"
+    exit 1
+}
+puts "PASS route_clean $figures"
