@@ -9,7 +9,46 @@ and a thermal and voltage sensor macro. The chip places eight copies.
 
 ![flexen_dba layout](runs/flexen_dba.png)
 
-STATUS_TABLE
+## Status
+
+Not signed off. The last whole sign-off run (run 003, on the routed database of commit ab2cb6e) passed 26
+of its 29 checks. The figures below come from that run unless another run is named. Limits are the
+specification's.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| core clock, setup slack at SS with 5% OCV | 909 ps, >= 0 | +33 ps | run 003, sign-off slack |
+| hold slack, SS and FF, both modes | >= 0 | +8 ps | run 003 |
+| AXI4-Lite clock, sensor clock, scan shift | 1,818 ps, 20 ns, 10 ns | met in both modes | run 003 |
+| port budgets (410/365 ps south, 910 ps AXI) | as stated | met, port skew 15 ps | run 003, sdc and clocks |
+| map complete after frame_sync | <= 8,000 cycles | 3,028 (workload), 3,993 (one bank flooded) | bench, CI |
+| report stall cycles in the workload | 0 | 0 | bench, CI |
+| report to estimate written | <= 7 cycles | 6 edges after acceptance | bench assertions |
+| SLVT share | <= 32% | 3.9% | checks/slvt_share.tcl on run 002 |
+| starting utilization | 62% | 60.1% at the floorplan, 64.4% routed | floorplan check, run 003 |
+| static IR drop per rail | <= 2.5% | 1.87% | run 003, sign-off ir |
+| IR drop at the sensor's pins | <= 2.5% | 0.36% | checks/sensor_ir.tcl on run 003 |
+| sensor at 45% / 60%, ring free, no M1 to M3 over it | exact | passes | floorplan check on the routed database |
+| south pin order against the MAC order | exact | 138 of 138 | floorplan check on the routed database |
+| scan chains | 16, by clock | 16 chains shift, 16,355 bits compared | checks/scan_chains.tcl and shift bench |
+| equivalence of the routed netlist with the RTL | proved | equivalent | CI |
+| coverage, lines and branches | >= 90% | 99.5%, 98.7% | run 003 |
+| mutants | 26/30 and 14/20 | not run: reference run fails as read for mutation | signoff/pending |
+| cells | about 80,000 | 53,228 synthesized, 61,648 placed | run 003 |
+| power at the workload (typical) | | 232 mW, 216 mW of it SRAM estimates | run 003 |
+| DRC, LVS, routing | clean | pass (DRC on 90 of 450 windows) | run 003 |
+
+Figures that rest on the SRAMs' typical-only Liberty (macro timing, SRAM power and the IR drop) are
+estimates.
+
+Closed: the specification, the full-size RTL and testbench, constraints by mode, the floorplan, power grid,
+scan, clock trees and routing through GDS, a whole sign-off run, and the project's own checks (scan shift,
+four-state reset, floorplan and pin order, SLVT, sensor-pin IR drop, clock skew, routed cleanliness).
+
+Open, each listed in signoff/pending: the mutant check, whose reference run fails on the RTL as it is read
+for mutation, and the sign-off record (runs/signoff.csv). RTL freeze is not declared yet, so coverage is
+not in CI, and the outline (291.6 x 145.8 um) is still computed from synthesis. The hand-off views are
+built by `make views` but not yet compared by sign-off.
 
 ## Documents
 
