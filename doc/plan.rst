@@ -267,6 +267,94 @@ computes the HEC in a stage of its own, and writes the structure to the buffer o
 When the final pass ends, the map streams from that buffer at one structure a cycle. A small skid buffer
 behind the pin registers keeps ``map_ready`` (410 ps of input delay) away from the macro address logic.
 
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with the long edge south, sized for 62% starting utilization from the
+synthesized cell area (7,874 um2 at the first synthesis) plus the macros (17,155 um2 with the sensor). Heights
+step by 2.7 um, which puts 45% and 60% of the die exactly on the site and row grid. The smallest outline at
+or under 62% is 291.6 x 145.8 um (60.1%; one step smaller gives 62.4%).
+
+The plan put banks 0 to 3 in the west third and 4 to 7 in the east third, but two bank pairs need
+4 x 16.72 + 2 x 30 = 127 um, and a third of the die is 97 um. A bank column (97.2 um of history, contract and
+estimate macros) and the south macro row (42 um) also leave only about 4 um of a 144 um core for the
+crossbar row. So each bank block takes 127 um, the centre shrinks to about 37 um, and the south row sits
+under the columns: the level lists under the west banks, the map buffers under the east banks, and the
+burst-profile macro at the west end of the map row in R0, facing the map builder. Each bank channel then
+runs the full core height between macros whose pins face it (MY on its west side, R0 on its east side), and
+bank logic spills south into it. The channels are 28.2 um, because the sensor ring leaves no more room
+beside column 3. The crossbar runs on M5 to M7 over the macros and through a 4 um band of rows.
+
+.. list-table:: Macro columns (lower-left x in um)
+   :header-rows: 1
+
+   * - Column (bank)
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - x
+     - 0.908
+     - 45.852
+     - 62.780
+     - 107.724
+     - 167.180
+     - 212.124
+     - 229.052
+     - 273.996
+   * - orientation
+     - MY
+     - R0
+     - MY
+     - R0
+     - MY
+     - R0
+     - MY
+     - R0
+
+Every SRAM's pin edge sits on an M5 track and its y on the 0.048 um M4 pitch. A trial routing without that
+left 1,739 router violations on M4. The sensor's lower-left corner is at 131.220, 87.480 um, exactly 45% and
+60% of the die. A 6 um ring around it is a hard placement blockage and an M1 to M3 routing blockage, and the
+rows are cut over both. The 138 south pins follow the MAC order between x 126.6 and 156.4 um, alternating
+M5 and M7. AXI4-Lite, clocks, resets and scan take the west edge on M4 and M6.
+
+At the first placement the bank channels were 44 to 52% dense and the centre below the sensor 56%, under the
+65% that the channels were sized for (run 001).
+
+Power grid
+----------
+
+Rails run on M1 and M2. Straps are M5 (0.12 um at 2.7 um pitch), M6 (0.288 at 5.4), M7 (0.544 at 10.8),
+M8 (1.6 at 10.8) and M9 (1.6 at 32.4), and the M9 straps are the supply pins. At 200 mW over the core the
+current density is about 6.4 uA/um2. M8 carries the current sideways between M9 straps fed along their
+length, for about 2.3 mV at a 32.4 um M9 pitch, and M7, M6, the vias and the rails add about 5 mV, about 1.1%
+in all. The first grid had M5 at 5.4 um, where most of the drop sat in the feeds of the rails, so M5 was
+halved in pitch. Sign-off then read 1.87% on the worst rail at 232 mW (run 003). The sensor's M5 supply pins
+join the grid through M6.
+
+Clock trees
+-----------
+
+The trees are built with wires estimated on M5 and a 30 ps skew bound. ``clk`` and ``axi_clk`` are balanced to
+each other at the root. The SRAM clock pins come off before the tree and are hung two buffer levels above the
+branch of a register that drives the SRAM, which took hold repair from 8,690 to about 7,300 cells (R14). The
+sensor's clock pin stays on the ``sensor_clk`` tree. Sign-off read 33 ps of skew and 40 ps of clock slew.
+
+Scan
+----
+
+After the floorplan every plain flop becomes an ASAP7 scan flop, except the reset-synchronizer stages and
+the first stages of ``sync_cell``. After the first global placement the flops are stitched by location into
+14 chains on ``clk`` (about 924 flops each), one on ``axi_clk`` (387) and one on ``sensor_clk`` (19, its
+falling-edge flops at the head). The ASAP7 scan flop has only an inverted output, so every hop inverts, and a
+chain of odd length ends in an inverter. Each ``scan_in`` and ``scan_out`` is gated with ``scan_mode``, so in
+the func mode, whose port budget of 910 ps is longer than the ``clk`` period, they carry a constant and have
+no timed path. ``scan_en`` drives a buffer tree and the test enable of every clock gate.
+
 Verification
 ------------
 
