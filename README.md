@@ -38,6 +38,12 @@ specification's.
 | power at the workload (typical) | | 232 mW, 216 mW of it SRAM estimates | run 003 |
 | DRC, LVS, routing | clean | pass (DRC on 90 of 450 windows) | run 003 |
 
+The testbench's ten runs (`workload`, `flood`, `exact`, `forward`, `wrap`, `overload`, `full`, `resets`,
+`reset_commands`, `registers`) all pass on the RTL in CI and in gate simulation on both netlists (run 003).
+doc/design_review.rst names the run that covers each review case. Case S3 (overhead credited back while
+another Alloc-ID of the ONU needs it) has no directed test yet: it rests on the model comparison of the
+`exact` and `full` runs.
+
 Figures that rest on the SRAMs' typical-only Liberty (macro timing, SRAM power and the IR drop) are
 estimates.
 
