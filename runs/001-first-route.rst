@@ -20,8 +20,17 @@ The scan shift simulation (checks/) failed on every chain: synthesis had built t
 stitcher now removes whatever drove the port before it connects a chain.
 
 The clock skew check measured flops on ``clk`` arriving between 465 and 660 ps (195 ps of skew). The late
-flops were behind the clock gates, which the tree builder balanced only coarsely. The clock stage was
-reworked to balance gated branches (run 002).
+flops were behind the clock gates, but the tree builder itself had left them within 19 ps of the others.
+The skew came from the step after the tree, which hung the SRAM clock pins straight onto tree nets. One net
+took five of them (25 fF each), its slew rose to 328 ps, and every clock gate and register behind it came up
+to 170 ps late:
+
+::
+
+    clkbuf_leaf_13_clk      BUFx8   arr 491.7 ps  slew 328.5 ps  net clknet_leaf_0_clk  loads 10, macros 5
+    u_last_gate.u_icg       ICGx8DC arr 599.9 ps                 registers behind it at 658 to 660 ps
+
+Sign-off read 33 ps of skew on the database of run 003.
 
 Region densities at this first placement were 44 to 52% in the bank channels and 56% in the centre below
 the sensor, all under the 65% that the channels were sized for (R9).
