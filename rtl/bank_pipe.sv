@@ -719,9 +719,15 @@ module bank_pipe
     .gated_clk   (gather_clk)
   );
 
-  // The final pass visits a bank's indices in order, so four finals fill one history row before it is written whole
+  // The final pass visits a bank's indices in order, so four finals fill one history row before it is written whole.
+  // Each lane is written under its own constant select: a variable part-select on the left-hand side becomes a
+  // part-select with a negative base in a netlist written from synthesis's reading, which the simulator then misreads.
   always_ff @(posedge gather_clk) begin
-    gather_row[16 * loop_index[1:0] +: 16] <= loop_row.granted_total[18:3];
+    for (int lane = 0; lane < 4; lane++) begin
+      if (loop_index[1:0] == 2'(lane)) begin
+        gather_row[16 * lane +: 16] <= loop_row.granted_total[18:3];
+      end
+    end
     if (loop_index[1:0] == 2'd3) begin
       row_address <= {map_number, loop_index[LOCAL_BITS-1:2]};
     end
