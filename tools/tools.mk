@@ -1,6 +1,6 @@
 # Tool commands and the recipes that run them; the rest of the build names only these variables
 
-THREADS ?= 4
+THREADS ?= 8
 
 SYNTH = gatesyn
 PNR = laypnr -threads $(THREADS) -no_init -no_splash -exit
