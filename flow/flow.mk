@@ -14,7 +14,7 @@ FLOW_SENSOR_LEF ?= views/pvt_sensor.lef
 FLOW_SENSOR_LIB_SLOW ?= views/pvt_sensor_ss.lib
 FLOW_SENSOR_LIB_TYPICAL ?= views/pvt_sensor_tt.lib
 FLOW_SENSOR_LIB_FAST ?= views/pvt_sensor_ff.lib
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= $(THREADS)
 FLOW_ECO_DIR ?= eco/$(FLOW_BLOCK)/layout
 FLOW_SRAM_LEFS = $(foreach master,fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
 FLOW_CELL_AREA ?= 0
@@ -49,8 +49,8 @@ floorplan_inputs := $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SENSOR_LEF) $(FLOW_COMMON
     $(FLOW_SCRIPTS)/south_pin_order.txt $(FLOW_DIR)/scan_swap.tcl
 place_inputs := $(FLOW_BUILD)/floorplan/$(FLOW_BLOCK).odb $(FLOW_COMMON) $(FLOW_SDC) \
     $(FLOW_SCRIPTS)/place.tcl $(FLOW_DIR)/scan_stitch.tcl
-cts_inputs := $(FLOW_BUILD)/place/$(FLOW_BLOCK).odb $(FLOW_TREE_COMMON) $(FLOW_SCRIPTS)/clock.tcl
-route_inputs := $(FLOW_BUILD)/cts/$(FLOW_BLOCK).odb $(FLOW_TREE_COMMON) $(FLOW_SCRIPTS)/route.tcl
+cts_inputs := $(FLOW_BUILD)/place/$(FLOW_BLOCK).odb $(FLOW_TREE_COMMON) $(FLOW_SCRIPTS)/clock.tcl $(FLOW_DIR)/clock_trim.tcl
+route_inputs := $(FLOW_BUILD)/cts/$(FLOW_BLOCK).odb $(FLOW_TREE_COMMON) $(FLOW_SCRIPTS)/route.tcl $(FLOW_DIR)/clock_trim.tcl
 eco_inputs := $(FLOW_BUILD)/route/$(FLOW_BLOCK).odb $(FLOW_TREE_COMMON) $(FLOW_SCRIPTS)/eco.tcl \
     $(sort $(wildcard $(FLOW_ECO_DIR)/*.tcl))
 final_inputs := $(FLOW_BUILD)/eco/$(FLOW_BLOCK).odb $(FLOW_TREE_COMMON) $(FLOW_DIR)/final.tcl

@@ -1,5 +1,6 @@
-run,netlist,stage_reached,wns_ps,tns_ps,worst_hold_ps,global_route_overflow,router_drc,cells,cell_area_um2,utilization_pct,note
-000-trial-synthesis,8 banks,synthesis,16,0,,,,53810,7874,,synthesis layout estimate at SS; 4 banks gave 37547 cells
-001-first-route,8 banks,detailed route,-869,,1,,0,,,60.1,scan ports unmeetable in func; skew 195 ps behind clock gates
-002-closure,8 banks,final,10,0,7,786 before reroute,0,61325,,60.1 (64.8 after repair),flow timing; sign-off timing setup +21 ps hold +4 ps
-003-first-signoff,8 banks,whole sign-off,33,0,8,,0,61648,9460,64.4,26 of 29 checks passed; structure fixed after; mutants and record open
+run,date,state,stage_reached,wns_ps,tns_ps,worst_hold_ps,global_route_overflow,router_drc,cells,cell_area_um2,utilization_pct,hold_buffers,clk_skew_ps,timing,note
+000-trial-synthesis,2026-12-23,working state before 9d0c7d9,synthesis,16,0,,,,53810,7874,,,,synthesis estimate at SS,4 banks gave 37547 cells
+001-first-route,2026-12-23,9d0c7d9 with working RTL,detailed route,-869,,1,,0,,,60.1,7271,195,flow,scan ports unmeetable in func; SRAM clock pins loading the tree
+002-closure,2026-12-23,flow of 1adcc75 with RTL of a1f393c,final,21,0,4,0 (786 before reroute),0,61325,9423,64.3,2254,27,sign-off timing group; skew own STA at SS,electrical and parasitics failed
+003-first-signoff,2026-12-23,ab2cb6e,whole sign-off,33,0,8,0 (786 before reroute),0,61648,9460,64.4,1963,33,whole sign-off,26 of 29 checks passed; structure fixed after; mutants and record open
+004-route-clock-trim,2026-12-23,961915e with flow/ working changes,final and sign-off timing group,21,0,7,0 (607 before reroute),0,61670,9464,64.4,1927,21,sign-off timing group,clock trim on the global routes

@@ -12,12 +12,20 @@ global_route -congestion_report_file $stage_dir/congestion.rpt
 
 estimate_parasitics -global_routing
 report_scenes
+global_route -start_incremental
+
+# Clock trim on the global routes
+# Routed clock wires left the registers of clk about 17 ps further apart than the
+# placement estimate of the clock stage showed, so the tree is trimmed once more here.
+source $::env(FLOW_DIR)/clock_trim.tcl
+lassign [trim_tree clk] target changed delayed
+puts [format "Tree trim clk: mean %.1f ps, %d cells changed, %d leaves delayed" $target $changed $delayed]
+
 repair_timing -setup
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 puts "Hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental
 
 lassign [split $signal_layers -] bottom_layer top_layer
