@@ -77,6 +77,7 @@
    "+test=workload",
    "+test=flood",
    "+test=exact",
+   "+test=overhead",
    "+test=forward",
    "+test=wrap",
    "+test=overload",

@@ -128,7 +128,9 @@ argument (tb/flexen_dba_tb.sv). The status of each covering test is in the READM
      - high
      - Every request for an Alloc-ID without a structure holds its own ``MAX_OVERHEAD``. The ONU's overhead
        is charged once, at its first non-zero grant.
-     - ``exact`` and ``full`` (maps checked against the model and the frame length)
+     - ``overhead``: a full frame in which a report empties 40 after the sweep listed it, at seven offsets
+       from ``frame_sync`` (five land between the listing and the grant update); maps, rows, the frame
+       length and 41's overhead are checked against the model. ``exact`` and ``full`` as well.
    * - S4
      - A and B with equal assured quanta share 1,500 units. A next frame that starts just past B gives A
        1,000 and B 500 every frame.
