@@ -113,12 +113,14 @@ RESET_SEED ?= 1
 RESET_NETLIST ?=
 RESET_DIR = $(BUILD)/reset_sim/$(if $(RESET_NETLIST),$(basename $(notdir $(RESET_NETLIST))),rtl)
 CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+# Taps, fillers and decaps of a routed netlist have empty models
+PHYSICAL_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 
 .PHONY: reset-sim
 reset-sim:
 	rm -rf $(RESET_DIR)
 	mkdir -p $(RESET_DIR)/cells
-	for model in $(CELL_MODELS); do \
+	for model in $(CELL_MODELS) $(PHYSICAL_CELL_MODELS); do \
 	    cp $$model $(RESET_DIR)/cells/; \
 	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(RESET_DIR)/cells/L_$$(basename $$model); \
 	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(RESET_DIR)/cells/SL_$$(basename $$model); \
@@ -139,7 +141,7 @@ SCAN_TIMEOUT ?= 3600
 check-scan:
 	rm -rf $(SCAN_DIR)
 	mkdir -p $(SCAN_DIR)/cells
-	for model in $(CELL_MODELS) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v; do \
+	for model in $(CELL_MODELS) $(PHYSICAL_CELL_MODELS); do \
 	    cp $$model $(SCAN_DIR)/cells/; \
 	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(SCAN_DIR)/cells/L_$$(basename $$model); \
 	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(SCAN_DIR)/cells/SL_$$(basename $$model); \
