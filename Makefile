@@ -60,13 +60,14 @@ ROUTE_NETLIST ?= $(BUILD)/route/$(DESIGN).v
 FINAL_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 
-# Sources and bench, the early sign-off of the placed design, the flow through detailed routing
-# with its netlist proved against the RTL, and the floorplan and scan targets
+# Sources, bench, coverage and mutants, the early sign-off of the placed design, the flow through
+# detailed routing with its netlist proved against the RTL, and the floorplan and scan targets.
+# The bench checks need no layout, so `make -j2 ci` runs them beside the flow.
 .PHONY: ci ci-bench ci-early ci-equiv early
 ci: ci-bench ci-early ci-equiv check-floorplan check-route
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
 ci-early: place
 	$(MAKE) early EARLY_INPUT=$(PLACED_DEF)

@@ -271,9 +271,10 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle with the long edge south, sized for 62% starting utilization from the
-synthesized cell area (7,874 um2 at the first synthesis) plus the macros (17,155 um2 with the sensor). Heights
+synthesized cell area of the frozen RTL (7,848 um2) plus the macros (17,155 um2 with the sensor). Heights
 step by 2.7 um, which puts 45% and 60% of the die exactly on the site and row grid. The smallest outline at
-or under 62% is 291.6 x 145.8 um (60.1%; one step smaller gives 62.4%).
+or under 62% is 291.6 x 145.8 um (60.1%; one step smaller gives 62.4%). From RTL freeze on, this outline is
+the block's die area: the flow takes it as set rather than computing it again from synthesis.
 
 The plan put banks 0 to 3 in the west third and 4 to 7 in the east third, but two bank pairs need
 4 x 16.72 + 2 x 30 = 127 um, and a third of the die is 97 um. A bank column (97.2 um of history, contract and
@@ -361,3 +362,14 @@ Verification
 A reference model in the testbench (tb/) implements doc/interface.rst as the sequential algorithm. The
 self-checking top-level testbench was written from doc/interface.rst alone, apart from the RTL. Its runs and
 what each covers are listed in doc/design_review.rst and in the README.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in this section and in the README. The frozen synthesis
+has 53,228 cells and 7,848 um2 of cell area at 8 banks, which fixes the outline above. After freeze an RTL
+change needs a reason from a sign-off or layout report, a review case or a failing test, and its commit
+says which. The last change before freeze wrote the snapshot gather register of each bank one lane at a
+time under constant selects: the netlist that the mutation check writes from its reading of the RTL turned
+the variable part-select into one with a negative base, which the simulator misreads, so the check's
+reference run failed. Coverage and mutation run in CI from freeze on.

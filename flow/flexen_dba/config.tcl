@@ -5,7 +5,8 @@ set core_utilization 0.62
 set core_margin {0.864 1.08}
 set die_grid {0.54 0.27}
 set row_site asap7sc7p5t
-set outline {}
+# Fixed at RTL freeze: the smallest 2:1 outline that holds the frozen synthesis at 62%
+set outline {291.6 145.8}
 set estimated_cell_area [expr {[info exists ::env(FLOW_CELL_AREA)] ? $::env(FLOW_CELL_AREA) : 0}]
 
 # Macro columns and rows

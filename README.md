@@ -11,50 +11,54 @@ and a thermal and voltage sensor macro. The chip places eight copies.
 
 ## Status
 
-Not signed off. The last whole sign-off run (run 003, on the routed database of commit ab2cb6e) passed 26
-of its 29 checks. The figures below come from that run unless another run is named. Limits are the
-specification's.
+Not signed off. The last whole sign-off run (run 005, on the routed database of the freeze commit, the one
+that adds runs/005-freeze-signoff.rst) passed 27 checks, with the mutant check and the sign-off record
+open. The figures below come from that run unless another source is named. Limits are the specification's.
+
+The RTL is frozen from this commit on (doc/plan.rst, section RTL freeze): the outline is fixed at
+291.6 x 145.8 um, the smallest 2:1 outline that holds the frozen synthesis (7,848 um2 of cells and the
+macros) at 62%, and an RTL change now needs a reason from a report, a review case or a failing test.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, setup slack at SS with 5% OCV | 909 ps, >= 0 | +33 ps | run 003, sign-off slack |
-| hold slack, SS and FF, both modes | >= 0 | +8 ps | run 003 |
-| AXI4-Lite clock, sensor clock, scan shift | 1,818 ps, 20 ns, 10 ns | met in both modes | run 003 |
-| port budgets (410/365 ps south, 910 ps AXI) | as stated | met, port skew 15 ps | run 003, sdc and clocks |
-| map complete after frame_sync | <= 8,000 cycles | 3,028 (workload), 3,993 (one bank flooded) | bench, CI |
-| report stall cycles in the workload | 0 | 0 | bench, CI |
+| core clock, setup slack at SS with 5% OCV | 909 ps, >= 0 | +20.5 ps | run 005, sign-off slack |
+| hold slack, SS and FF, both modes | >= 0 | +6.7 ps | run 005 |
+| AXI4-Lite clock, sensor clock, scan shift | 1,818 ps, 20 ns, 10 ns | met in both modes | run 005 |
+| port budgets (410/365 ps south, 910 ps AXI) | as stated | met, port skew 11 ps | run 005, sdc and clocks |
+| clock skew | | 21.1 ps | run 005, clocks |
+| map complete after frame_sync | <= 8,000 cycles | 3,028 (workload), 3,993 (one bank flooded) | run 005, bench |
+| report stall cycles in the workload | 0 | 0 | run 005, bench |
 | report to estimate written | <= 7 cycles | 6 edges after acceptance | bench assertions |
-| SLVT share | <= 32% | 3.9% | checks/slvt_share.tcl on run 002 |
-| starting utilization | 62% | 60.1% at the floorplan, 64.4% routed | floorplan check, run 003 |
-| static IR drop per rail | <= 2.5% | 1.87% | run 003, sign-off ir |
-| IR drop at the sensor's pins | <= 2.5% | 0.36% | checks/sensor_ir.tcl on run 003 |
-| sensor at 45% / 60%, ring free, no M1 to M3 over it | exact | passes | floorplan check on the routed database |
-| south pin order against the MAC order | exact | 138 of 138 | floorplan check on the routed database |
-| scan chains | 16, by clock | 16 chains shift, 16,355 bits compared | checks/scan_chains.tcl and shift bench |
-| equivalence of the routed netlist with the RTL | proved | equivalent | CI |
-| coverage, lines and branches | >= 90% | 99.5%, 98.7% | run 003 |
-| mutants | 26/30 and 14/20 | not run: reference run fails as read for mutation | signoff/pending |
-| cells | about 80,000 | 53,228 synthesized, 61,648 placed | run 003 |
-| power at the workload (typical) | | 232 mW, 216 mW of it SRAM estimates | run 003 |
-| DRC, LVS, routing | clean | pass (DRC on 90 of 450 windows) | run 003 |
+| SLVT share | <= 32% | 3.4% | checks/slvt_share.tcl on run 005 |
+| starting utilization | 62% | 60.1% at the floorplan, 64.4% routed | floorplan check, run 005 |
+| static IR drop per rail | <= 2.5% | 1.87% | run 005, sign-off ir |
+| IR drop at the sensor's pins | <= 2.5% | 0.36% | checks/sensor_ir.tcl on run 005 |
+| sensor at 45% / 60%, ring free, no M1 to M3 over it | exact | passes | floorplan check on run 005 |
+| south pin order against the MAC order | exact | 138 of 138 | floorplan check on run 005 |
+| scan chains | 16, by clock | 16 chains shift, 16,355 bits compared | checks/scan_chains.tcl and shift bench, run 005 |
+| equivalence of the routed netlist with the RTL | proved | equivalent | run 005, CI |
+| coverage, lines and branches | >= 90% | 99.48%, 98.66% | run 005 |
+| mutants | 26/30 and 14/20 | 24/30 and 18/20 | run 005; signoff/pending |
+| cells | about 80,000 | 53,228 synthesized, 61,670 placed | run 005 |
+| power at the workload (typical) | | 232.5 mW, most of it SRAM estimates | run 005 |
+| DRC, LVS, routing | clean | pass (DRC on 90 of 450 windows) | run 005 |
 
-The testbench's ten runs (`workload`, `flood`, `exact`, `forward`, `wrap`, `overload`, `full`, `resets`,
-`reset_commands`, `registers`) all pass on the RTL in CI and in gate simulation on both netlists (run 003).
-doc/design_review.rst names the run that covers each review case. Case S3 (overhead credited back while
-another Alloc-ID of the ONU needs it) has no directed test yet: it rests on the model comparison of the
-`exact` and `full` runs.
+The testbench's eleven runs (`workload`, `flood`, `exact`, `overhead`, `forward`, `wrap`, `overload`,
+`full`, `resets`, `reset_commands`, `registers`) all pass on the RTL in CI and in gate simulation on both
+netlists (run 005). doc/design_review.rst names the run that covers each review case.
 
 Figures that rest on the SRAMs' typical-only Liberty (macro timing, SRAM power and the IR drop) are
-estimates.
+estimates. The block is flat, so sign-off times it whole and there is no hierarchy whose flat timing could
+differ from its parts.
 
-Closed: the specification, the full-size RTL and testbench, constraints by mode, the floorplan, power grid,
-scan, clock trees and routing through GDS, a whole sign-off run, and the project's own checks (scan shift,
-four-state reset, floorplan and pin order, SLVT, sensor-pin IR drop, clock skew, routed cleanliness).
+Closed: the specification, the full-size RTL and testbench, RTL freeze and the outline, constraints by
+mode, the floorplan, power grid, scan, clock trees and routing through GDS, whole sign-off runs, and the
+project's own checks (scan shift, four-state reset, floorplan and pin order, SLVT, sensor-pin IR drop,
+clock skew, routed cleanliness).
 
-Open, each listed in signoff/pending: the mutant check, whose reference run fails on the RTL as it is read
-for mutation, and the sign-off record (runs/signoff.csv). RTL freeze is not declared yet, so coverage is
-not in CI, and the outline (291.6 x 145.8 um) is still computed from synthesis. The hand-off views are
-built by `make views` but not yet compared by sign-off.
+Open, each listed in signoff/pending: the mutant check (24 of 30 over all modules, 26 needed) and the
+sign-off record (runs/signoff.csv). The hand-off views are built by `make views` but not compared by
+sign-off.
 
 ## Documents
 
@@ -73,9 +77,9 @@ command, which is the project's sign-off. `build/` holds every result and is nev
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks, the flow through detailed routing, equivalence of the routed netlist with the RTL, the early sign-off of the placed design, and the floorplan and scan check |
+| `make -j2 ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks beside the flow through detailed routing, equivalence of the routed netlist with the RTL, the early sign-off of the placed design, the floorplan and scan check, and the routed stage's violations and slack |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `views` | one stage and the stages before it, each redone only when its inputs' content changes |
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off views, then `signoff run` and the project's own checks |
 | `make checks` | scan shift through every chain, SLVT share, clock skew and the sensor pins' IR drop |
 
-`.ci/run` runs `make ci` on a clean checkout.
+`.ci/run` runs `make -j2 ci` on a clean checkout.
