@@ -84,7 +84,8 @@
    "+test=full",
    "+test=resets",
    "+test=reset_commands",
-   "+test=registers"
+   "+test=registers",
+   "+test=races"
   ]
  },
  "spec": "doc/interface.rst",
