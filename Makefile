@@ -84,6 +84,8 @@ signoff: final gds views
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim RESET_NETLIST=$(FINAL_NETLIST)
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) checks check-route
+	$(MAKE) check-floorplan FLOW_CHECK_STAGE=final
 
 # Project checks without a tool: SLVT share and the sensor's IR drop
 SLVT_INPUT ?= $(FLOW_BUILD)/final/$(DESIGN).def
