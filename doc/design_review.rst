@@ -24,7 +24,9 @@ argument (tb/flexen_dba_tb.sv). The status of each covering test is in the READM
      - Newest row from the cycle-6 register in the loop, and from the write register or a copy of the last
        written row in cycle 4. A report never waits. Other operations wait while their index is in cycle 4
        or 5.
-     - ``forward`` (reports at distances 1, 2 and 3 behind grants), bank assertions
+     - ``forward`` (reports at distances 1, 2 and 3 behind grants), ``races`` (two reports on one Alloc-ID
+       at every spacing from 1 to 8 cycles in every bank, reports streamed through the final pass), bank
+       assertions
    * - R2
      - 40,000 units granted in each of two maps after the report's map. A 16-bit count gives 14,464 in
        flight and an estimate 65,536 units too high.

@@ -1,0 +1,17 @@
+name,figure,value
+flexen_dba,bench_flood_map_cycles,3993
+flexen_dba,bench_map_cycles,3028
+flexen_dba,bench_report_stall_cycles,0
+flexen_dba,cell_area_um2,9463.73
+flexen_dba,core_area_um2,41637.2
+flexen_dba,die_area_um2,42515.3
+flexen_dba,excepted_endpoints,70
+flexen_dba,exceptions,14
+flexen_dba,hold_slack_ns,0.006714
+flexen_dba,max_delays_ns,22.727
+flexen_dba,period_ns,0.909
+flexen_dba,power_mw,232.472
+flexen_dba,setup_slack_ns,0.020527
+flexen_dba,synth_cells,53228
+flexen_dba,timed_endpoints,58514
+flexen_dba,wire_length_um,574233

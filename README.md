@@ -11,11 +11,12 @@ and a thermal and voltage sensor macro. The chip places eight copies.
 
 ## Status
 
-Not signed off. The last whole sign-off run (run 005, on the routed database of the freeze commit, the one
-that adds runs/005-freeze-signoff.rst) passed 27 checks, with the mutant check and the sign-off record
-open. The figures below come from that run unless another source is named. Limits are the specification's.
+Signed off: run 006, a whole sign-off run on the routed database of run 005 (RTL and layout of commit
+542b6ae, the RTL freeze) with the bench of commit 2586c0b, ended in SIGNOFF PASS
+with 28 checks passed and its figures recorded in runs/signoff.csv. The figures below come from runs 005
+and 006, which share the layout. Limits are the specification's.
 
-The RTL is frozen from this commit on (doc/plan.rst, section RTL freeze): the outline is fixed at
+The RTL is frozen from commit 542b6ae on (doc/plan.rst, section RTL freeze): the outline is fixed at
 291.6 x 145.8 um, the smallest 2:1 outline that holds the frozen synthesis (7,848 um2 of cells and the
 macros) at 62%, and an RTL change now needs a reason from a report, a review case or a failing test.
 
@@ -37,28 +38,28 @@ macros) at 62%, and an RTL change now needs a reason from a report, a review cas
 | south pin order against the MAC order | exact | 138 of 138 | floorplan check on run 005 |
 | scan chains | 16, by clock | 16 chains shift, 16,355 bits compared | checks/scan_chains.tcl and shift bench, run 005 |
 | equivalence of the routed netlist with the RTL | proved | equivalent | run 005, CI |
-| coverage, lines and branches | >= 90% | 99.48%, 98.66% | run 005 |
-| mutants | 26/30 and 14/20 | 24/30 and 18/20 | run 005; signoff/pending |
+| coverage, lines and branches | >= 90% | 99.48%, 98.66% | run 006 |
+| mutants | 26/30 and 14/20 | 26/30 and 18/20 | run 006 |
 | cells | about 80,000 | 53,228 synthesized, 61,670 placed | run 005 |
 | power at the workload (typical) | | 232.5 mW, most of it SRAM estimates | run 005 |
 | DRC, LVS, routing | clean | pass (DRC on 90 of 450 windows) | run 005 |
 
-The testbench's eleven runs (`workload`, `flood`, `exact`, `overhead`, `forward`, `wrap`, `overload`,
-`full`, `resets`, `reset_commands`, `registers`) all pass on the RTL in CI and in gate simulation on both
-netlists (run 005). doc/design_review.rst names the run that covers each review case.
+The testbench's twelve runs (`workload`, `flood`, `exact`, `overhead`, `forward`, `wrap`, `overload`,
+`full`, `resets`, `reset_commands`, `registers`, `races`) all pass on the RTL in CI and in gate simulation on
+both netlists (run 006). doc/design_review.rst names the run that covers each review case.
 
 Figures that rest on the SRAMs' typical-only Liberty (macro timing, SRAM power and the IR drop) are
 estimates. The block is flat, so sign-off times it whole and there is no hierarchy whose flat timing could
 differ from its parts.
 
 Closed: the specification, the full-size RTL and testbench, RTL freeze and the outline, constraints by
-mode, the floorplan, power grid, scan, clock trees and routing through GDS, whole sign-off runs, and the
-project's own checks (scan shift, four-state reset, floorplan and pin order, SLVT, sensor-pin IR drop,
-clock skew, routed cleanliness).
+mode, the floorplan, power grid, scan, clock trees and routing through GDS, a whole sign-off run that
+passes with its record, and the project's own checks (scan shift, four-state reset, floorplan and pin
+order, SLVT, sensor-pin IR drop, clock skew, routed cleanliness). signoff/pending is empty.
 
-Open, each listed in signoff/pending: the mutant check (24 of 30 over all modules, 26 needed) and the
-sign-off record (runs/signoff.csv). The hand-off views are built by `make views` but not compared by
-sign-off.
+Open: none of the targets. Six mutants survive and are explained in runs/006-signoff-pass.rst. The hand-off
+views are built by `make views` but not compared by sign-off, and DRC ran on 90 of the die's 450 windows.
+The SRAM and sensor macros have no layout in the kit, so DRC and LVS take them as their LEF pins.
 
 ## Documents
 
