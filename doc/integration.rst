@@ -45,6 +45,31 @@ edge at the block's pins. The block balances its two trees to each other and tim
 as synchronous, so the chip must keep the two pins aligned within the clock uncertainty. ``sensor_clk`` is
 50 MHz from a chip pin and asynchronous.
 
+The mean clock arrival at the block's registers, from the clock pin, in sign-off run 006:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 359 ps
+     - 258 ps
+     - 201 ps
+   * - ``axi_clk``
+     - 349 ps
+     - 246 ps
+     - 186 ps
+   * - ``sensor_clk``
+     - 196 ps
+     - 138 ps
+     - 104 ps
+
+The chip's tree should allow for this latency when it balances the block's clock pins against its own
+registers.
+
 Port timing
 -----------
 
