@@ -2,7 +2,7 @@ Sign-off pass
 =============
 
 Run 006 is a whole ``signoff run --record`` on the routed database of run 005, with the bench of commit
-2586c0b: the new ``races`` run and the ``overhead`` run were added, and the layout, RTL and constraints
+9842a53: the new ``races`` run and the ``overhead`` run were added, and the layout, RTL and constraints
 are those of run 005. The run took about 23 minutes.
 
 ::

@@ -12,7 +12,7 @@ and a thermal and voltage sensor macro. The chip places eight copies.
 ## Status
 
 Signed off: run 006, a whole sign-off run on the routed database of run 005 (RTL and layout of commit
-542b6ae, the RTL freeze) with the bench of commit 2586c0b, ended in SIGNOFF PASS
+542b6ae, the RTL freeze) with the bench of commit 9842a53, ended in SIGNOFF PASS
 with 28 checks passed and its figures recorded in runs/signoff.csv. The figures below come from runs 005
 and 006, which share the layout. Limits are the specification's.
 
