@@ -18,6 +18,13 @@ alternative. The bank of an Alloc-ID is the low bits of its index, so only power
 bank holds 256 Alloc-IDs and every memory of the bank stacks two macros of its shape, so the block still
 has 33 macros.
 
+The block was first planned at about 80,000 standard cells, an estimate made before any RTL existed. Trial
+synthesis at 8 banks, the top of the accepted range, gave 53,810 cells (run 000), and the frozen RTL gives
+53,228, so the planned size is corrected to about 54,000 synthesized cells. Scan, the clock trees and
+repair bring the placed design to about 62,000 cells. The design is neither padded nor cut to meet either
+figure. The specification's cell ceiling is twice the corrected size, 108,000, because synthesis settings
+alone move the count by up to half.
+
 .. list-table::
    :header-rows: 1
 

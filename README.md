@@ -40,7 +40,7 @@ macros) at 62%, and an RTL change now needs a reason from a report, a review cas
 | equivalence of the routed netlist with the RTL | proved | equivalent | run 005, CI |
 | coverage, lines and branches | >= 90% | 99.48%, 98.66% | run 006 |
 | mutants | 26/30 and 14/20 | 26/30 and 18/20 | run 006 |
-| cells | about 80,000 | 53,228 synthesized, 61,670 placed | run 005 |
+| cells | planned about 54,000 (first estimate 80,000, corrected by trial synthesis), at most 108,000 | 53,228 synthesized, 61,670 placed | run 005 |
 | power at the workload (typical) | | 232.5 mW, most of it SRAM estimates | run 005 |
 | DRC, LVS, routing | clean | pass (DRC on 90 of 450 windows) | run 005 |
 
