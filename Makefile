@@ -90,8 +90,8 @@ signoff: final gds views
 # Project checks without a tool: SLVT share and the sensor's IR drop
 SLVT_INPUT ?= $(FLOW_BUILD)/final/$(DESIGN).def
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-# Supply of the typical corner, at which sign-off's power and IR checks run
-IR_SUPPLY_V ?= 0.7
+# Supply of the slow corner, at which sign-off's power and IR checks run
+IR_SUPPLY_V ?= 0.63
 
 .PHONY: check-slvt check-sensor-ir checks
 check-slvt:

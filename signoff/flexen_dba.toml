@@ -71,7 +71,10 @@ scheme = "synchroniser"
 from = ["u_regs.sensor_enable*", "u_regs.sensor_select*"]
 reason = "enable and select have one synchronizer each, and select changes only while enable is low"
 
+# The specification's IR target is at SS, 0.63 V, 100 C, which also draws the most current for the
+# fixed macro power
 [power]
+corner = "SS"
 workload = "test=workload"
 
 # Report word bits that the specification ignores
