@@ -97,31 +97,35 @@ $(FLOW_GDS): $(FLOW_BUILD)/final/$(FLOW_BLOCK).odb $(FLOW_DIR)/merge_gds.py
 .PHONY: gds
 gds: $(FLOW_GDS)
 
-# Hand-off views from the final database: abstract, a timing model for each corner written
-# in a session of its own, netlist, parasitics, both constraint files and the GDS
+# Hand-off views from the final database: the abstract; for each corner, in a session of its own, the
+# parasitics of its RC corner and the timing model; the netlist, both constraint files and the GDS
 FLOW_VIEWS := $(FLOW_BUILD)/views
 FLOW_FINAL := $(FLOW_BUILD)/final/$(FLOW_BLOCK)
 FLOW_VIEW_INPUTS := $(FLOW_FINAL).odb $(FLOW_COMMON) $(FLOW_DIR)/views.tcl
-FLOW_VIEW_COPIES := $(addprefix $(FLOW_VIEWS)/$(FLOW_BLOCK),.v .spef .gds) \
+FLOW_VIEW_COPIES := $(addprefix $(FLOW_VIEWS)/$(FLOW_BLOCK),.v .gds) \
     $(addprefix $(FLOW_VIEWS)/,$(notdir $(FLOW_SDC) $(FLOW_SHIFT_SDC)))
 FLOW_VIEW_FILES := $(FLOW_VIEWS)/$(FLOW_BLOCK).lef $(foreach suffix,ss tt ff,$(FLOW_VIEWS)/$(FLOW_BLOCK)_$(suffix).lib) \
-    $(FLOW_VIEW_COPIES)
+    $(foreach rc,max typical min,$(FLOW_VIEWS)/$(FLOW_BLOCK)_$(rc).spef) $(FLOW_VIEW_COPIES)
 
+# A view step fails, and leaves none of its files, when the session fails or writes an empty file.
 define flow_view
-$(FLOW_VIEWS)/$(2): $(FLOW_VIEW_INPUTS) $(3)
+$(addprefix $(FLOW_VIEWS)/,$(2)) &: $(FLOW_VIEW_INPUTS) $(3)
 	@mkdir -p $(FLOW_VIEWS)/work
+	@rm -f $(addprefix $(FLOW_VIEWS)/,$(2))
 	FLOW_STAGE_DIR=$(FLOW_VIEWS)/work FLOW_VIEW_DIR=$(FLOW_VIEWS) FLOW_VIEW=$(1) FLOW_CORNERS=$(if $(filter abstract,$(1)),,$(1)) \
-	    $(PNR) $(FLOW_DIR)/views.tcl > $(FLOW_VIEWS)/work/$(1).log 2>&1 || { tail -20 $(FLOW_VIEWS)/work/$(1).log; rm -f $$@; exit 1; }
-	@test -s $$@
+	    $(PNR) $(FLOW_DIR)/views.tcl > $(FLOW_VIEWS)/work/$(1).log 2>&1 \
+	    || { tail -20 $(FLOW_VIEWS)/work/$(1).log; rm -f $(addprefix $(FLOW_VIEWS)/,$(2)); exit 1; }
+	@for view in $(addprefix $(FLOW_VIEWS)/,$(2)); do \
+	    test -s $$$$view || { echo "$$$$view was not written"; rm -f $(addprefix $(FLOW_VIEWS)/,$(2)); exit 1; }; \
+	done
 endef
 $(eval $(call flow_view,abstract,$(FLOW_BLOCK).lef))
-$(eval $(call flow_view,slow,$(FLOW_BLOCK)_ss.lib,$(FLOW_FINAL).spef $(FLOW_SDC)))
-$(eval $(call flow_view,typical,$(FLOW_BLOCK)_tt.lib,$(FLOW_FINAL).spef $(FLOW_SDC)))
-$(eval $(call flow_view,fast,$(FLOW_BLOCK)_ff.lib,$(FLOW_FINAL).spef $(FLOW_SDC)))
+$(eval $(call flow_view,slow,$(FLOW_BLOCK)_ss.lib $(FLOW_BLOCK)_max.spef,$(FLOW_SDC) $(FLOW_SENSOR_LIB_SLOW)))
+$(eval $(call flow_view,typical,$(FLOW_BLOCK)_tt.lib $(FLOW_BLOCK)_typical.spef,$(FLOW_SDC) $(FLOW_SENSOR_LIB_TYPICAL)))
+$(eval $(call flow_view,fast,$(FLOW_BLOCK)_ff.lib $(FLOW_BLOCK)_min.spef,$(FLOW_SDC) $(FLOW_SENSOR_LIB_FAST)))
 
-$(FLOW_FINAL).v $(FLOW_FINAL).spef: $(FLOW_FINAL).odb ;
+$(FLOW_FINAL).v: $(FLOW_FINAL).odb ;
 $(FLOW_VIEWS)/$(FLOW_BLOCK).v: $(FLOW_FINAL).v
-$(FLOW_VIEWS)/$(FLOW_BLOCK).spef: $(FLOW_FINAL).spef
 $(FLOW_VIEWS)/$(FLOW_BLOCK).gds: $(FLOW_GDS)
 $(FLOW_VIEWS)/$(notdir $(FLOW_SDC)): $(FLOW_SDC)
 $(FLOW_VIEWS)/$(notdir $(FLOW_SHIFT_SDC)): $(FLOW_SHIFT_SDC)
