@@ -36,7 +36,11 @@ proc clear_spef_stamp {path} {
 }
 
 if {$::env(FLOW_VIEW) eq "abstract"} {
-    write_abstract_lef $view_dir/$block_name.lef
+    # Abstract
+    # Within 2 um of the edge the obstructions follow the wires, so that every pin can be reached,
+    # and further in they close the busy layers. The chip then routes no wire through gaps of the
+    # block's own M1 to M7 wiring, whose coupling the block's timing never saw.
+    write_abstract_lef -edge_detail 2 $view_dir/$block_name.lef
     drop_stamp $view_dir/$block_name.lef {^VERSION }
 } else {
     if {[llength $corners] != 1} {
