@@ -18,9 +18,8 @@ FLOW_THREADS ?= $(THREADS)
 FLOW_ECO_DIR ?= eco/$(FLOW_BLOCK)/layout
 FLOW_SRAM_LEFS = $(foreach master,fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
 FLOW_CELL_AREA ?= 0
-FLOW_PICTURE_STAGE ?= place
 FLOW_CHECK_STAGE ?= place
-PICTURE_TOOL ?= openroad -gui -no_init -no_splash
+PICTURE_TOOL ?= openroad -gui -no_init -no_splash -no_settings -exit
 GDS_TOOL ?= klayout -zz
 
 export FLOW_HOME
@@ -133,12 +132,27 @@ $(FLOW_VIEW_COPIES):
 views: $(FLOW_VIEW_FILES)
 
 # Picture of a stage
+# The routed style shows every layer but the supplies. The floorplan style hides the wires and
+# shows macros, the sensor keep-out, the placed cells and the pins.
+FLOW_PICTURE_STAGE ?= place
+FLOW_PICTURE_STYLE ?= routed
+FLOW_PICTURE_DEF ?= $(FLOW_BUILD)/$(FLOW_PICTURE_STAGE)/$(FLOW_BLOCK).def
+FLOW_PICTURE ?= $(FLOW_BUILD)/$(FLOW_PICTURE_STAGE)/$(FLOW_BLOCK).png
+$(FLOW_BUILD)/$(FLOW_PICTURE_STAGE)/$(FLOW_BLOCK).def: $(FLOW_BUILD)/$(FLOW_PICTURE_STAGE)/$(FLOW_BLOCK).odb ;
+
 .PHONY: picture
-picture: $(FLOW_BUILD)/$(FLOW_PICTURE_STAGE)/$(FLOW_BLOCK).odb
-	FLOW_STAGE_DIR=$(FLOW_BUILD)/picture FLOW_PICTURE_DEF=$(FLOW_BUILD)/$(FLOW_PICTURE_STAGE)/$(FLOW_BLOCK).def \
-	FLOW_PICTURE=$(FLOW_BUILD)/$(FLOW_PICTURE_STAGE)/$(FLOW_BLOCK).png QT_QPA_PLATFORM=offscreen \
-	    $(PICTURE_TOOL) $(FLOW_DIR)/picture.tcl > $(FLOW_BUILD)/$(FLOW_PICTURE_STAGE)/picture.log 2>&1
-	@test -s $(FLOW_BUILD)/$(FLOW_PICTURE_STAGE)/$(FLOW_BLOCK).png
+picture: $(FLOW_PICTURE_DEF)
+	@mkdir -p $(FLOW_BUILD)/picture
+	FLOW_STAGE_DIR=$(FLOW_BUILD)/picture FLOW_PICTURE_DEF=$(abspath $(FLOW_PICTURE_DEF)) \
+	FLOW_PICTURE_STYLE=$(FLOW_PICTURE_STYLE) FLOW_PICTURE=$(abspath $(FLOW_PICTURE)) QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_TOOL) $(FLOW_DIR)/picture.tcl > $(FLOW_BUILD)/picture/$(FLOW_PICTURE_STYLE).log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/picture/$(FLOW_PICTURE_STYLE).log; exit 1; }
+	@test -s $(FLOW_PICTURE)
+
+# README picture: the final layout in the floorplan style
+.PHONY: doc-picture
+doc-picture:
+	$(MAKE) picture FLOW_PICTURE_STAGE=final FLOW_PICTURE_STYLE=floorplan FLOW_PICTURE=$(FLOW_ROOT)/doc/$(FLOW_BLOCK).png
 
 # Floorplan and scan targets on a placed or later database
 .PHONY: check-floorplan
