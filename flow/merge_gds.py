@@ -33,5 +33,8 @@ for info in list(layout.layer_infos()):
 empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top.cell_index())
 if empty:
     print("cells without layout: " + " ".join(empty))
-layout.write(out)
+# No dates in the headers, so that the same layout gives the same file
+write_options = db.SaveLayoutOptions()
+write_options.gds2_write_timestamps = False
+layout.write(out, write_options)
 print("wrote " + out)
