@@ -1,51 +1,68 @@
 Integration notes
 =================
 
-``flexen_dba`` is a flat hard block. The chip places eight copies, one per PON port, each abutting its PON
-MAC on the south edge. This page lists what the chip team needs to place, connect, time and power it.
+``flexen_dba`` is a flat hard block of 291.6 x 145.8 um. The chip places eight copies, one per PON port,
+each abutting its PON MAC on the south edge. This page gives what the chip team needs to place, connect,
+time and power it. Figures name the run that made them, and runs/ keeps each run's record.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed database into ``build/flexen_dba/views/``.
+``make views`` builds every view from the final database (after the ECO stage) into
+``build/flexen_dba/views/``. The abstract and the three timing models are also committed under views/,
+and sign-off compares the committed files with the rebuilt ones.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Notes
+     - How it is made
    * - GDS
      - ``flexen_dba.gds``
-     - cells and macros merged; the sensor is a black box and the chip merges its own cell
-   * - LEF abstract
-     - ``flexen_dba.lef``
-     - pins, obstructions on M1 to M7, supply pins on M9
-   * - Liberty
-     - ``flexen_dba_SS.lib``, ``flexen_dba_TT.lib``, ``flexen_dba_FF.lib``
-     - one session a corner, from an SDC without driving cells
+     - the routed DEF merged with the kit's cell layouts; memories and sensor are black boxes
    * - netlist
      - ``flexen_dba.v``
-     - after the ECO stage, scan stitched
+     - the final database after the ECO stage, scan chains stitched
+   * - LEF abstract
+     - ``flexen_dba.lef`` (committed)
+     - outline, 292 signal pins on their edges and layers, VDD and VSS on nine M9 straps each,
+       obstructions on M1 to M9 that follow the wires within 2 um of the edge and are closed inside
+   * - timing models
+     - ``flexen_dba_ss.lib``, ``flexen_dba_tt.lib``, ``flexen_dba_ff.lib`` (committed)
+     - one session for each corner with that corner's parasitics alone, from the mission constraints
+       without driving cells
    * - parasitics
-     - ``flexen_dba.spef``
-     - the router's extraction
+     - ``flexen_dba_max.spef``, ``flexen_dba_typical.spef``, ``flexen_dba_min.spef``
+     - extracted in the session of each corner, all three from the kit's one set of rules
    * - constraints
      - ``flexen_dba.func.sdc``, ``flexen_dba.shift.sdc``
      - the block's own, in ps and fF
    * - sensor
-     - ``pvt_sensor.lef``, ``pvt_sensor_{ss,tt,ff}.lib``, ``pvt_sensor.sv``
+     - ``views/pvt_sensor.lef``, ``views/pvt_sensor_{ss,tt,ff}.lib``, ``models/pvt_sensor.sv``
      - the views the block was built with
+
+views/README.rst says more about each. The timing models cover mission mode only, so scan ports have
+no arcs, and their area is the cell area (26,201 um2), not the outline.
+
+Placement and pins
+------------------
+
+The block is placed in R0 with its long edge south. Report, map and frame-sync pins lie on the south
+edge on M5 and M7 in the MAC's bit order, which ``flow/flexen_dba/south_pin_order.txt`` lists west to
+east. AXI4-Lite, the sensor clock, the resets and scan lie on the west edge. Signals inside the block use
+M1 to M7, and M8 and M9 carry only the block's supply straps. In the abstract M1 to M7 are obstructed
+over the whole die except beside the pins' wires near the edge, and M8 and M9 where the straps are.
 
 Clocks
 ------
 
 ``clk`` and ``axi_clk`` must come from one source, with ``axi_clk`` rising on every other ``clk`` rising
 edge at the block's pins. The block balances its two trees to each other and times the paths between them
-as synchronous, so the chip must keep the two pins aligned within the clock uncertainty. ``sensor_clk`` is
-50 MHz from a chip pin and asynchronous.
+as synchronous, so the chip must deliver the two pins aligned within the clock uncertainty (27 ps setup,
+8 ps hold). ``sensor_clk`` is 50 MHz from a chip pin and asynchronous to both.
 
-The mean clock arrival at the block's registers, from the clock pin, in sign-off run 006:
+The mean clock arrival at the block's registers, from the clock pin, in run 007:
 
 .. list-table::
    :header-rows: 1
@@ -68,38 +85,198 @@ The mean clock arrival at the block's registers, from the clock pin, in sign-off
      - 104 ps
 
 The chip's tree should allow for this latency when it balances the block's clock pins against its own
-registers.
+registers. The timing models carry it in their arcs.
 
 Port timing
 -----------
 
-The MAC abuts the south edge. Inputs from it are timed with 410 ps of input delay, and outputs to it with
-365 ps of output delay, against the mean clock arrival at the block's registers. The AXI4-Lite ports allow
-910 ps outside the block in each direction. South pins follow the MAC's bit order in
-``flow/flexen_dba/south_pin_order.txt``, west to east, on M5 and M7.
+The MAC abuts the south edge. Inputs from it are budgeted 410 ps of input delay, and outputs to it 365 ps
+of output delay, against the mean clock arrival at the block's registers. The AXI4-Lite ports allow
+910 ps outside the block in each direction. Inside those budgets, the block's worst slack per port group
+in run 007 (sign-off timing, mode func) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside
+     - Setup slack, SS
+     - Hold slack, FF
+   * - south inputs (``rpt_*``, ``frame_sync``, ``map_ready``)
+     - 410 ps
+     - +32.7 ps
+     - +25.0 ps
+   * - south outputs (``map_*``, ``rpt_ready``)
+     - 365 ps
+     - +226.9 ps
+     - +71.7 ps
+   * - AXI inputs
+     - 910 ps
+     - +491.8 ps
+     - +20.7 ps
+   * - AXI outputs
+     - 910 ps
+     - +499.2 ps
+     - +89.8 ps
+
+The timing models give the chip these figures at the pins, for the smallest input slew and load in each
+table, with the worst over the whole table in parentheses (``make views`` from the final database of
+run 007):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - SS
+     - FF
+   * - ``rpt_*`` inputs
+     - setup, hold
+     - 48 (113) ps, 258 (338) ps
+     - 11 (57) ps, 150 (192) ps
+   * - ``frame_sync``
+     - setup, hold
+     - -114 (-50) ps, 225 (305) ps
+     - -80 (-40) ps, 137 (179) ps
+   * - ``map_ready``
+     - setup, hold
+     - -6 (58) ps, 233 (313) ps
+     - -19 (25) ps, 143 (184) ps
+   * - ``map_*`` outputs
+     - clock to output, late and early
+     - 620 (998) ps, 501 ps
+     - 317 (483) ps, 271 ps
+   * - ``rpt_ready``
+     - clock to output, late and early
+     - 618 (935) ps, 526 ps
+     - 321 (473) ps, 276 ps
+   * - AXI inputs
+     - setup, hold
+     - 120 (178) ps, 276 (356) ps
+     - 43 (70) ps, 146 (188) ps
+   * - AXI outputs
+     - clock to output, late and early
+     - 686 (1062) ps, 524 ps
+     - 344 (513) ps, 271 ps
+
+These count from the clock pin, so they include the clock latency above. The model writer leaves out
+the crossing exceptions between the sensor and AXI clocks, which are internal to the block.
 
 Resets
 ------
 
-Each reset is asynchronous at its pin and must be held for the minimum length that doc/interface.rst
-gives. The resets may be asserted in any order. In scan mode they act directly.
+Each reset is asynchronous at its pin, is released through a synchronizer of its own domain, and must be
+held for at least its minimum length. The resets may be asserted in any order and alone. In scan mode
+the synchronizers are bypassed and the pins act directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Domain
+   * - ``rst_n``
+     - 32 ``clk`` cycles (29 ns)
+     - core; followed by 260 cycles of memory clearing with ``rpt_ready`` low
+   * - ``axi_rst_n``
+     - 16 ``axi_clk`` cycles (29 ns)
+     - AXI4-Lite registers
+   * - ``sensor_rst_n``
+     - 4 ``sensor_clk`` cycles (80 ns)
+     - sensor interface
+
+What each reset clears and keeps is specified in doc/interface.rst, section Resets.
 
 Power
 -----
 
-Supply pins are the M9 straps of VDD and VSS. The block's limit of 2.5% static drop per rail is
-counted from those straps. The chip's own drop up to the straps is the chip's share and comes on top,
-so the chip grid must hold its drop at the straps to the rest of the chip-level budget.
+At the ``workload`` bench run (a full frame of reports and maps at the specified rates):
 
-Sensor
-------
+.. list-table::
+   :header-rows: 1
 
-The sensor is the analog team's hard macro. It sits with its lower-left corner at 45% of the block's width
-and 60% of its height, inside a 6 um ring free of cells, with no wiring on M1 to M3 over it or the ring.
-Its M5 supply pins join the block grid from M6.
+   * - Corner
+     - One copy
+     - Eight copies
+     - Run
+   * - TT, 0.70 V
+     - 232.5 mW
+     - 1.86 W
+     - run 007
+   * - SS, 0.63 V, 100 C
+     - 229.4 mW
+     - 1.84 W
+     - run 007, power and IR at SS
+
+Of the 232.5 mW at TT, 216.0 mW are in the 33 memories and the sensor. Those figures are estimates: the
+memories' views are the kit's typical-only models, to which sign-off adds the specification's estimates
+(3 mW for each 256x64 and 1R1W memory, 2 mW for each 128x64 and 256x32 memory, 0.5 mW for the sensor).
+Of those, 90.5 mW are the specification's estimates and 125.5 mW the kit views' own figures. The standard
+cells take 16.5 mW (clock tree 6.3 mW, registers 9.6 mW, other logic 0.6 mW), of which 4.3 mW is leakage
+at TT and 4.6 mW at SS.
+
+The supply pins are nine M9 straps each of VDD and VSS, fed from the chip's grid. Static IR drop is
+counted from those pins. At SS the block's own worst drop is 14.5 mV on VDD, 2.30% of 0.63 V, and
+12.4 mV on VSS, 1.97% (run 007, power and IR at SS). The specification allows 2.5% per rail at the cells
+in all, so the chip's grid may drop at most 0.20% of 0.63 V, about 1.3 mV, up to the block's M9 pins on
+VDD, and 0.53% (3.3 mV) on VSS. Both worst nodes lie beside an estimate memory, so these shares rest on the
+memories' estimated power. The sensor's own pins drop 0.44% at SS.
 
 Scan
 ----
 
-Sixteen chains, 14 on ``clk``, one on ``axi_clk`` and one on ``sensor_clk``. Scan shift runs at 100 MHz with
-``scan_mode`` and ``scan_en`` high, and every port has 3 ns outside the block in that mode.
+Sixteen chains, each with its own ``scan_in`` and ``scan_out`` pin on the west edge, stitched by location
+after placement (run 007):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 13
+     - ``clk``
+     - 924 flops (chain 0: 923)
+   * - 14
+     - ``axi_clk``
+     - 387 flops
+   * - 15
+     - ``sensor_clk``
+     - 19 flops
+
+Shift runs at 100 MHz on all three clock pins, with ``scan_mode`` and ``scan_en`` high, and every port is
+given 3 ns outside the block in that mode. In run 007 shift timing has +1.6 ns of setup and +6.7 ps of hold
+slack at worst, and the shift simulation through every chain on the final netlist compared 16,355 bits.
+Scan flops have no asynchronous reset, so a test program drives the reset pins directly in scan mode.
+The chains invert where the scan flop has only an inverted output, which the pattern generator must know:
+the chain list with each flop's order and polarity is ``build/flexen_dba/place/scan_chains.txt``.
+
+Sensor
+------
+
+The sensor is the analog team's hard macro (24 x 18 um). It sits in R0 with its lower-left corner at 45%
+of the block's width and 60% of its height (131.22, 87.48 um), inside a 6 um ring free of cells, with no
+wiring on M1 to M3 over it or the ring. Its pins are on its south side on M4, and its M5 supply pins join
+the block grid from M6. Its GDS is a black box in the block's GDS, and the chip merges the sensor's own
+layout. The block was built and timed with the sensor's views in views/ (abstract, Liberty at SS, TT and FF)
+and the simulation model in models/, which checks the sensor's 2 ns setup and 1 ns hold and launches its
+code 3 ns after its clock.
+
+SRAMs
+-----
+
+The 33 memories are the kit's memory macros: 16 of 256x64, 8 of 1R1W 128x64, 8 of 128x64 and 1 of 256x32.
+Their Liberty is typical only, so sign-off times them at every corner with a 10% derate on their cell
+delays, and their power is an estimate as above. They have no layout in the kit, so their GDS cells are
+black boxes and DRC and LVS take them as their LEF pins. The chip must merge real memory layouts of the
+same abstracts.
+
+What was not checked
+--------------------
+
+- DRC ran on 90 of the die's 450 windows of 10 um, as sign-off samples a die of this size.
+- DRC and LVS inside the memories and the sensor, which are black boxes.
+- Memory timing, power and IR drop beyond the typical-only views and the specification's power estimates.
+- Dynamic IR drop and electromigration (the kit gives no current limits).
+- Glitch power: activity comes from a simulation without cell delays.
+- Flat timing with the chip's own clock tree and parasitics around the block.
