@@ -142,7 +142,9 @@ units, so a report is corrected correctly as long as its map is one of the last 
 
 Every accepted report is written back within 7 cycles of its acceptance edge. A report never waits for a
 grant update, and the corrected estimate is the same as if every earlier accepted report and every grant
-update that read the estimate before it had been applied in order.
+update that read the estimate before it had been applied in order. When a report and a grant update of
+the same Alloc-ID meet within 8 cycles, which of them reads the estimate first is free, and the row
+afterwards is exactly the one that either order gives.
 
 Frame sequence
 --------------
@@ -505,7 +507,10 @@ and the age in bits 61:59.
 
 A command write completes, and its write response is given, after the memory access has been made. Other
 command values do nothing. The write channel and the read channel are each served one transfer at a
-time. When a read and a write are both waiting, the write is served first.
+time. When a read and a write are both waiting, the write is served first. A contract or estimate
+command waits in its bank only for cycles in which the bank takes a report or a scheduler operation, or
+in which a write to the same index is in flight, and is served in the first cycle free of those. Reports
+to its bank on every other cycle therefore delay it by one cycle at most.
 
 Contract and profile memories are also read by the frame sequence. An access from the AXI side takes
 its turn between two of the sequence's accesses, so a frame in progress sees the contract either before or
