@@ -8,3 +8,4 @@ run,date,state,stage_reached,wns_ps,tns_ps,worst_hold_ps,global_route_overflow,r
 006-signoff-pass,2026-12-23,layout of run 005 with the bench of 9842a53,whole sign-off,20.5,0,6.7,0 (607 before reroute),0,61670,9464,64.4,1883,21.1,whole sign-off,SIGNOFF PASS; figures recorded in runs/signoff.csv
 007-clean-rebuild,2026-12-23,clean clone of 45a84ab,whole sign-off (make signoff),20.5,0,6.7,0 (607 before reroute),0,61670,9464,64.4,1883,21.1,whole sign-off,SIGNOFF PASS from a clean rebuild; every figure equals run 006
 008-bench-collisions,2026-12-23,bench of 3aadcac on the layout of run 007,bench coverage mutants gatesim,,,,,,,,,,,sign-off function group,mutants 27 of 30 and 19 of 20; layout unchanged
+009-release,2026-12-23,clean clone of 1b1b07d (release 1.0),whole sign-off (make signoff) and --release,20.5,0,6.7,0 (607 before reroute),0,61670,9464,64.4,1883,21.1,whole sign-off,SIGNOFF PASS twice (30 checks; release bars); lock and rebuilt views pass; power now at SS
