@@ -62,7 +62,7 @@ edge at the block's pins. The block balances its two trees to each other and tim
 as synchronous, so the chip must deliver the two pins aligned within the clock uncertainty (27 ps setup,
 8 ps hold). ``sensor_clk`` is 50 MHz from a chip pin and asynchronous to both.
 
-The mean clock arrival at the block's registers, from the clock pin, in run 007:
+The mean clock arrival at the block's registers, from the clock pin, in run 009 (the release run):
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +93,7 @@ Port timing
 The MAC abuts the south edge. Inputs from it are budgeted 410 ps of input delay, and outputs to it 365 ps
 of output delay, against the mean clock arrival at the block's registers. The AXI4-Lite ports allow
 910 ps outside the block in each direction. Inside those budgets, the block's worst slack per port group
-in run 007 (sign-off timing, mode func) is:
+in run 009 (sign-off timing, mode func) is:
 
 .. list-table::
    :header-rows: 1
@@ -119,9 +119,15 @@ in run 007 (sign-off timing, mode func) is:
      - +499.2 ps
      - +89.8 ps
 
+The reset pins also reach the handshake outputs, which are gated after their registers by the
+asynchronous reset behind them, so that each drops as soon as its reset is asserted: ``rst_n`` gates
+``map_valid`` and ``rpt_ready``, and ``axi_rst_n`` the AXI ready and valid outputs. Sign-off times these
+paths under the resets' maximum delays (909 ps and 1,818 ps) less the output budget, with +185.0 ps
+(``rst_n`` to ``map_valid``) and +576.3 ps (``axi_rst_n`` to ``s_axi_arready``) of slack at SS in run 009.
+
 The timing models give the chip these figures at the pins, for the smallest input slew and load in each
 table, with the worst over the whole table in parentheses (``make views`` from the final database of
-run 007):
+run 009):
 
 .. list-table::
    :header-rows: 1
@@ -206,19 +212,20 @@ At the ``workload`` bench run (a full frame of reports and maps at the specified
    * - SS, 0.63 V, 100 C
      - 229.4 mW
      - 1.84 W
-     - run 007, power and IR at SS
+     - run 009
 
-Of the 232.5 mW at TT, 216.0 mW are in the 33 memories and the sensor. Those figures are estimates: the
+Of the 232.5 mW at TT (run 007), 216.0 mW are in the 33 memories and the sensor. Those figures are estimates: the
 memories' views are the kit's typical-only models, to which sign-off adds the specification's estimates
 (3 mW for each 256x64 and 1R1W memory, 2 mW for each 128x64 and 256x32 memory, 0.5 mW for the sensor).
 Of those, 90.5 mW are the specification's estimates and 125.5 mW the kit views' own figures. The standard
-cells take 16.5 mW (clock tree 6.3 mW, registers 9.6 mW, other logic 0.6 mW), of which 4.3 mW is leakage
-at TT and 4.6 mW at SS.
+cells take 16.5 mW at TT (clock tree 6.3 mW, registers 9.6 mW, other logic 0.6 mW), of which 4.3 mW is
+leakage, and 13.4 mW at SS (run 009: clock tree 5.1 mW, registers 7.6 mW, other logic 0.7 mW), of which
+4.6 mW is leakage. The memories and the sensor take the same 216.0 mW at both corners.
 
 The supply pins are nine M9 straps each of VDD and VSS, fed from the chip's grid. Static IR drop is
 counted from those pins. At SS the block's own worst drop is 14.5 mV on VDD, 2.30% of 0.63 V, and
-12.4 mV on VSS, 1.97% (run 007, power and IR at SS). The specification allows 2.5% per rail at the cells
-in all, so the chip's grid may drop at most 0.20% of 0.63 V, about 1.3 mV, up to the block's M9 pins on
+12.4 mV on VSS, 1.97% (run 009). The specification allows 2.5% per rail at the cells in all, so the
+chip's grid may drop at most 0.20% of 0.63 V, about 1.3 mV, up to the block's M9 pins on
 VDD, and 0.53% (3.3 mV) on VSS. Both worst nodes lie beside an estimate memory, so these shares rest on the
 memories' estimated power. The sensor's own pins drop 0.44% at SS.
 
@@ -226,7 +233,7 @@ Scan
 ----
 
 Sixteen chains, each with its own ``scan_in`` and ``scan_out`` pin on the west edge, stitched by location
-after placement (run 007):
+after placement (run 009):
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +252,7 @@ after placement (run 007):
      - 19 flops
 
 Shift runs at 100 MHz on all three clock pins, with ``scan_mode`` and ``scan_en`` high, and every port is
-given 3 ns outside the block in that mode. In run 007 shift timing has +1.6 ns of setup and +6.7 ps of hold
+given 3 ns outside the block in that mode. In run 009 shift timing has +1.6 ns of setup and +6.7 ps of hold
 slack at worst, and the shift simulation through every chain on the final netlist compared 16,355 bits.
 Scan flops have no asynchronous reset, so a test program drives the reset pins directly in scan mode.
 The chains invert where the scan flop has only an inverted output, which the pattern generator must know:
