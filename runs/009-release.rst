@@ -95,7 +95,9 @@ Against the README and run 007
 ------------------------------
 
 Every figure of the sign-off report equals run 007's except the power, which sign-off now takes at SS
-(229.41 mW against 232.47 mW at TT, within the record's 2%). The figures in the README's table are this
+(229.41 mW against 232.47 mW at TT, within the record's 2%). So that the record holds the corner that
+sign-off now uses, ``signoff run signoff/flexen_dba.toml --only power --record`` on the same build wrote
+229.412 mW into runs/signoff.csv; no other recorded figure changed. The figures in the README's table are this
 run's. The committed abstract and timing models are byte for byte equal to the ones this run rebuilt, and
 the floorplan picture in doc/ drawn again from this run's final stage is byte for byte equal to the
 committed one. runs/009-release.png is the routed layout of this run (``make picture

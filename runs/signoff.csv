@@ -10,7 +10,7 @@ flexen_dba,exceptions,14
 flexen_dba,hold_slack_ns,0.006714
 flexen_dba,max_delays_ns,22.727
 flexen_dba,period_ns,0.909
-flexen_dba,power_mw,232.472
+flexen_dba,power_mw,229.412
 flexen_dba,setup_slack_ns,0.020527
 flexen_dba,synth_cells,53228
 flexen_dba,timed_endpoints,58514
