@@ -341,7 +341,8 @@ M8 (1.6 at 10.8) and M9 (1.6 at 32.4), and the M9 straps are the supply pins. At
 current density is about 6.4 uA/um2. M8 carries the current sideways between M9 straps fed along their
 length, for about 2.3 mV at a 32.4 um M9 pitch, and M7, M6, the vias and the rails add about 5 mV, about 1.1%
 in all. The first grid had M5 at 5.4 um, where most of the drop sat in the feeds of the rails, so M5 was
-halved in pitch. Sign-off then read 1.87% on the worst rail at 232 mW (run 003). The sensor's M5 supply pins
+halved in pitch. Sign-off then read 1.87% on the worst rail at 232 mW and TT (run 003). At SS, 0.63 V, where
+the specification sets the target, it reads 2.30% on VDD at 229 mW (run 009). The sensor's M5 supply pins
 join the grid through M6.
 
 Clock trees
