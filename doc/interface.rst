@@ -287,7 +287,7 @@ The final pass gives each Alloc-ID with a non-zero frame grant one structure, in
      - index plus ``ALLOC_BASE``, modulo 2^14
    * - 49
      - DBRu
-     - 1
+     - inverse of the profile's ``nsr`` bit from release 1.1, 1 in release 1.0
    * - 48
      - PLOAMu
      - profile's ``ploam`` bit, on the first structure of a burst, else 0
@@ -335,8 +335,19 @@ Burst profiles
      - ``ploam``, request a PLOAMu at the ONU's burst
    * - 15
      - ``fwi``, forced wake-up indication
-   * - 31:16
+   * - 16
+     - ``nsr``, non-status-reporting ONU, whose structures carry DBRu 0 (from release 1.1, stored without
+       meaning in release 1.0)
+   * - 31:17
      - reserved, written and read back as stored
+
+An ONU that sends no buffer status reports gets ``nsr`` set, and the OLT then infers its demand from its
+traffic. Each structure takes ``nsr`` from the same profile read that gives its BurstProfile, so a row
+written while ``BUSY`` is high can reach some structures of the map being built and not others.
+
+Bit 16 is a change that software sees. Release 1.0 stored it as a reserved bit, so a 1.0 driver that
+wrote 1 there now clears DBRu for a reporting ONU. That ONU is then never asked for a report, so its
+estimate is never refreshed. Software must write 0 into the reserved bits.
 
 Map stream
 ----------

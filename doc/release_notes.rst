@@ -1,0 +1,83 @@
+FLEXEN-DBA release notes
+========================
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 1b1b07d, tagged v1.0, and is the first release of the block. Run 009 built it from a
+clean clone with an empty ``build/`` and signed it off, with the release bars as well
+(runs/009-release.rst, which also lists the SHA-256 of every file of the release build). Every allocation
+structure carries DBRu 1, and bits 31:16 of the burst profile are reserved, written and read back as
+stored. The README's section Release lists the hand-off views and what was open at release.
+
+Release 1.1
+-----------
+
+Release 1.1 is for ONUs that send no buffer status reports. The OLT infers their demand from their
+traffic, so a DBRu in their allocations only costs upstream overhead. Bit 16 of the burst profile becomes
+``nsr`` (non-status-reporting). Every structure of an ONU whose profile row has ``nsr`` set carries DBRu
+0, with the HEC computed over it, and every other structure keeps DBRu 1. The bit is taken from the row
+that the final pass reads for that structure, the same read that gives BurstProfile. Bits 31:17 stay
+reserved, written and read back as stored. No port, memory, clock, mode or register address changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Release 1.0
+     - Release 1.1
+   * - Burst profile bit 16
+     - reserved, stored without meaning
+     - ``nsr``
+   * - Burst profile bits 31:17
+     - reserved
+     - reserved
+   * - Structure bit 49, DBRu
+     - 1
+     - inverse of the profile's ``nsr``
+
+Software-visible change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Bit 16 changes its meaning for software. A 1.0 driver that wrote 1 into it stored a value that the block
+ignored. Under release 1.1 that value clears DBRu for a reporting ONU, which is then never asked for a
+report, so its estimate is never refreshed. Software must write 0 into the reserved bits of the profile,
+and a driver written for 1.0 must be checked for this before it runs on 1.1. doc/interface.rst gives the
+profile row and the structure.
+
+How it is made
+~~~~~~~~~~~~~~
+
+Release 1.1 is a functional ECO on the routed 1.0 database. The 1.0 RTL, bench and scripts stay as they
+are, so make still rebuilds the 1.0 database. eco/nsr/spec.patch holds the change to the RTL, the
+reference model and the bench, and make applies it to a copy. In the RTL the profile row type gains
+``nsr``, and the map builder carries it in one register beside the ``ploam`` and ``fwi`` bits from the
+profile read to the header register, where it replaces the constant DBRu. The patched RTL is synthesized
+as the reference netlist, and the changed logic of the map builder is wired into the 1.0 database. Cells
+that do not change keep their places, the new cells go into free sites near the map builder, and only the
+nets whose pins changed are routed again. The ECO writes its own scan chain list, which replaces that of
+1.0. It has its own sign-off configuration with the same limits, which also holds it to the 1.0 database.
+
+The bench checks both DBRu values against the model in its exact run. The directed profile table gives
+ONU 2 a row with bit 16 set, so its structures now carry DBRu 0. An ONU with ``nsr``, ``ploam`` and
+``fwi`` set has a burst of three structures, and its row is rewritten between maps, with ``nsr`` set,
+then cleared, then set again. The same bench fails its exact run on the 1.0 RTL.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench, twelve runs on the 1.1 RTL
+     - (run 010)
+   * - Equivalence of the ECO netlist with the 1.1 RTL
+     - (run 010)
+   * - Cells added, removed and moved by the ECO
+     - (run 010)
+   * - Setup and hold slack, SS and FF
+     - (run 010)
+   * - Sign-off verdict of the ECO database
+     - (run 010)
