@@ -49,6 +49,7 @@ FLOW_BUILD = $(BUILD)
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/nsr/nsr.mk
 
 # The layout names the synthesized netlist by its absolute path
 $(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST)
@@ -62,9 +63,16 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 
 # Sources, bench, coverage and mutants, the early sign-off of the placed design, the flow through
 # detailed routing with its netlist proved against the RTL, and the floorplan and scan targets.
-# The bench checks need no layout, so `make -j2 ci` runs them beside the flow.
-.PHONY: ci ci-bench ci-early ci-equiv early
-ci: ci-bench ci-early ci-equiv check-floorplan check-route
+# Release 1.1 adds its bench, which must fail on the 1.0 RTL, and its ECO stage on the routed 1.0
+# database, proved against the patched RTL. The bench checks need no layout, so `make -j3 ci` runs
+# them beside the flow.
+.PHONY: ci ci-bench ci-early ci-equiv ci-nsr ci-nsr-layout early
+ci: ci-bench ci-early ci-equiv check-floorplan check-route ci-nsr ci-nsr-layout
+
+ci-nsr: nsr-bench
+	$(MAKE) nsr-bench-1.0
+
+ci-nsr-layout: nsr-equiv nsr-check-route
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
@@ -86,6 +94,13 @@ signoff: final gds views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) checks check-route
 	$(MAKE) check-floorplan FLOW_CHECK_STAGE=final
+	$(MAKE) check-release-1.0
+	$(MAKE) nsr-signoff
+
+# The rebuilt 1.0 database is the released one: its GDS and netlist have the SHA-256 of the release run
+.PHONY: check-release-1.0
+check-release-1.0: $(FLOW_GDS) $(FINAL_NETLIST)
+	sha256sum -c signoff/release-1.0.sha256
 
 # Project checks without a tool: SLVT share and the sensor's IR drop
 SLVT_INPUT ?= $(FLOW_BUILD)/final/$(DESIGN).def

@@ -381,3 +381,61 @@ says which. The last change before freeze wrote the snapshot gather register of 
 time under constant selects: the netlist that the mutation check writes from its reading of the RTL turned
 the variable part-select into one with a negative base, which the simulator misreads, so the check's
 reference run failed. Coverage and mutation run in CI from freeze on.
+
+Release 1.1
+-----------
+
+Release 1.1 gives burst profile bit 16 the meaning ``nsr``, for ONUs that send no buffer status reports.
+Every structure of such an ONU carries DBRu 0, and the HEC covers it (doc/interface.rst). In the RTL the
+profile row type gains the bit, the map builder carries it in one stage-3 register, ``s3_nsr``, beside
+``s3_ploam`` and ``s3_fwi``, and the header register takes its inverse where 1.0 had the constant DBRu.
+The HEC tree needs no change, because 1.0 already read the DBRu bit from the header register, which the
+register policy of synthesis kept although it held a constant. No port, memory, clock or mode changes.
+
+The layout is done, so the change is made as an ECO on the released database, and the frozen design
+stays as it was. make still rebuilds the 1.0 database from the 1.0 RTL and scripts, and
+``make check-release-1.0`` shows that its GDS and netlist have the SHA-256 of the release run. The 1.0
+chain's own ECO stage stays empty, and the flow's make file and setup script, which every 1.0 stage
+hashes, are unchanged. Release 1.1 has its own make include, patch folder and build folder
+(eco/nsr/nsr.mk, eco/nsr, build/flexen_dba_nsr):
+
+#. eco/nsr/spec.patch changes the RTL, the reference model and the testbench. make applies it to a copy
+   of the sources, and synthesis turns the copy into the reference netlist.
+#. flow/eco_cones.tcl simulates the 1.0 and the reference netlist with the same random values at every
+   register output, macro output and input port. A register input, macro input or output port whose
+   values differ, or that only the reference has, is a changed endpoint. It must lie in the map builder.
+   The patch is the reference netlist's fan-in cone of each changed endpoint, and its new registers. A
+   small resynthesis moves cell sizes all over the netlist, so the comparison is by function and not by
+   structure.
+#. The ECO stage (flow/flexen_dba/functional_eco.tcl) reads the 1.0 routed database by its path and
+   wires the patch in. New registers become scan flops, clocked from the leaf net of a register that
+   shares their clock in the reference netlist. Old logic that only the moved inputs read is removed.
+#. A new register joins the ``clk`` chain whose flop lies nearest, right behind that flop. Every ASAP7
+   scan flop inverts, so a chain that gains an odd count of flops gains an end inverter, or loses the one
+   it had. The stage writes its own chain list, which the shift simulation, the scan check and the
+   integration notes use.
+#. New cells are placed in free sites next to their neighbours, with every old cell locked. Timing is
+   repaired with every old cell and net held, so only the patch can change. The nets whose pins changed
+   lose their wiring and are routed again, and the rows are filled.
+
+The patch for ``nsr``, written from the cone comparison and the released database before the layout run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+   * - ``u_map.s3_nsr`` added, D from the profile memory's read data bit 16, scan flop in chain 10 behind
+       ``u_map.s3_profile[0]``
+     - 1 added
+   * - End inverter of chain 10, which grows from 924 to 925 flops
+     - 1 added
+   * - ``u_map.s4_header[36]`` D moves from its tie cell to the QN output of ``s3_nsr``, and the tie cell
+       goes
+     - 1 removed
+   * - Resized
+     - 0
+
+The ECO's sign-off configuration (signoff/flexen_dba_nsr.toml) includes the same locked limits, holds the
+result to the 1.0 database in its ``[frozen]`` table, and bounds cells added and removed to twice this
+patch (6 each) and cells moved to none.
