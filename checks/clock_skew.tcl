@@ -67,8 +67,37 @@ if {[catch {
     fail "cannot run: $message"
 }
 
+# Against a baseline
+# An ECO keeps the tree of the database it starts from, whose skew was held to the limit after the
+# tree was built. On a routed database the placement estimate of the clock wires reads more than the
+# tree builder's target, so an ECO's database is held to its start's table, read the same way, plus
+# 1 ps, in place of the limit.
+set limit_text "limit $clock_max_skew ps"
+if {[info exists ::env(CLOCK_CHECK_BASELINE)] && $::env(CLOCK_CHECK_BASELINE) ne ""} {
+    if {![file isfile $::env(CLOCK_CHECK_BASELINE)]} {
+        fail "no baseline table $::env(CLOCK_CHECK_BASELINE)"
+    }
+    set stream [open $::env(CLOCK_CHECK_BASELINE)]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^(\S+)\s+\d+\s+\S+\s+\S+\s+\S+\s+([0-9.]+)$} $line -> clock skew]} {
+            set baseline($clock) $skew
+        }
+    }
+    close $stream
+    set faults {}
+    foreach row $rows {
+        lassign $row clock - - - - skew
+        if {![info exists baseline($clock)]} {
+            lappend faults "$clock is not in the baseline"
+        } elseif {$skew > $baseline($clock) + 1.0} {
+            lappend faults [format "%s skew %.1f ps against %.1f ps in the baseline" $clock $skew $baseline($clock)]
+        }
+    }
+    set limit_text "each within 1 ps of the baseline [file tail $::env(CLOCK_CHECK_BASELINE)]"
+}
+
 set worst_skew [tcl::mathfunc::max 0 {*}[lmap row $rows {lindex $row 5}]]
-set detail [format "worst skew %.1f ps over %d clocks, limit %s ps" $worst_skew [llength $rows] $clock_max_skew]
+set detail [format "worst skew %.1f ps over %d clocks, %s" $worst_skew [llength $rows] $limit_text]
 if {[llength $faults] > 0} {
     fail "$detail: [join $faults {; }]"
 }

@@ -29,7 +29,7 @@ NSR_MAKE = $(MAKE) BUILD=$(NSR_BUILD) FLOW_BUILD=$(FLOW_BUILD) RTL_LIST=$(NSR_RT
 ifneq ($(BUILD),$(NSR_BUILD))
 
 .PHONY: nsr-src nsr-synth nsr-patch nsr-eco nsr-final nsr-gds nsr-views nsr-equiv nsr-bench nsr-bench-1.0 \
-    nsr-checks nsr-check-route nsr-signoff
+    nsr-checks nsr-check-route nsr-patch-paths nsr-signoff
 
 # Patched sources
 # Paths in the copied file list and design.json point into the copy. Test data stays in tests/cases.
@@ -58,12 +58,15 @@ nsr-synth: $(NSR_SYNTH_NETLIST)
 # Functional patch: the changed cones, taken from the reference netlist
 nsr-patch: $(NSR_PATCH)
 
-$(NSR_PATCH): $(NSR_SYNTH_NETLIST) $(SYNTH_NETLIST) $(FLOW_DIR)/eco_cones.tcl
+$(NSR_BUILD)/patch/inputs.sha: $(NSR_SYNTH_NETLIST) $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(EQUIV_LIBS),$(NSR_SYNTH_NETLIST) $(SYNTH_NETLIST) $(FLOW_DIR)/eco_cones.tcl)
+
+$(NSR_PATCH): $(NSR_BUILD)/patch/inputs.sha
 	@mkdir -p $(@D)
 	tclsh $(FLOW_DIR)/eco_cones.tcl $(SYNTH_NETLIST) $(NSR_SYNTH_NETLIST) $@.new u_map. $(EQUIV_LIBS) \
 	    > $(@D)/eco_cones.log 2>&1 || { cat $(@D)/eco_cones.log; rm -f $@.new; exit 1; }
 	@cat $(@D)/eco_cones.log
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
 
 # ECO stage on the released routed database
 NSR_ECO_INPUTS = $(NSR_BASE_DB) $(NSR_BASE_CHAINS) $(NSR_PATCH) $(FLOW_TREE_COMMON) \
@@ -165,18 +168,36 @@ nsr-bench-1.0: $(NSR_SRC)/design.json
 nsr-checks: $(NSR_FINAL).odb $(NSR_FINAL).v $(NSR_CHAINS)
 	$(NSR_MAKE) check-scan SCAN_NETLIST=$(NSR_FINAL).v SCAN_CHAIN_LIST=$(NSR_CHAINS)
 	tclsh checks/slvt_share.tcl $(NSR_FINAL).def
+	@# Baseline: the 1.0 final database read the same way, for its table alone
+	rm -f $(NSR_BUILD)/final/clock_skew_1.0.txt
+	-FLOW_STAGE_DIR=$(abspath $(NSR_BUILD))/checks CLOCK_CHECK_STAGE=final \
+	CLOCK_CHECK_TABLE=$(abspath $(NSR_BUILD))/final/clock_skew_1.0.txt \
+	    $(PNR) checks/clock_skew.tcl > $(NSR_BUILD)/final/clock_skew_1.0.log 2>&1
+	test -s $(NSR_BUILD)/final/clock_skew_1.0.txt
 	FLOW_BUILD=$(abspath $(NSR_BUILD)) FLOW_STAGE_DIR=$(abspath $(NSR_BUILD))/checks CLOCK_CHECK_STAGE=final \
 	CLOCK_CHECK_TABLE=$(abspath $(NSR_BUILD))/final/clock_skew.txt \
+	CLOCK_CHECK_BASELINE=$(abspath $(NSR_BUILD))/final/clock_skew_1.0.txt \
 	    $(PNR) checks/clock_skew.tcl > $(NSR_BUILD)/final/clock_skew.log 2>&1; status=$$?; \
 	cat $(NSR_BUILD)/final/clock_skew.txt 2>/dev/null; \
 	grep -E '^(PASS|FAIL) clock_skew' $(NSR_BUILD)/final/clock_skew.log || tail -5 $(NSR_BUILD)/final/clock_skew.log; \
 	test $$status -eq 0 && grep -q '^PASS clock_skew' $(NSR_BUILD)/final/clock_skew.log
 	tclsh checks/sensor_ir.tcl $(NSR_SIGNOFF_OUT)/ir $(IR_SUPPLY_V)
 	$(MAKE) nsr-check-route
+	$(MAKE) nsr-patch-paths
 	FLOW_STAGE_DIR=$(abspath $(NSR_BUILD))/check FLOW_CHECK_DB=$(abspath $(NSR_FINAL)).odb \
 	    $(PNR) $(FLOW_DIR)/checks/check_floorplan.tcl > $(NSR_BUILD)/final/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|CHECK)' $(NSR_BUILD)/final/check_floorplan.log; \
 	    grep -q '^CHECK PASSED' $(NSR_BUILD)/final/check_floorplan.log && test $$status -eq 0
+
+# Worst paths through the patch at SS and FF, each corner in a session of its own
+nsr-patch-paths: $(NSR_FINAL).odb $(NSR_PATCH) $(NSR_VIEWS)/$(DESIGN)_max.spef $(NSR_VIEWS)/$(DESIGN)_min.spef
+	for corner in slow fast; do \
+	    FLOW_BUILD=$(abspath $(NSR_BUILD)) FLOW_STAGE_DIR=$(abspath $(NSR_BUILD))/checks FLOW_CORNERS=$$corner \
+	    FLOW_VIEW_DIR=$(abspath $(NSR_VIEWS)) ECO_PATCH=$(abspath $(NSR_PATCH)) \
+	        $(PNR) $(FLOW_DIR)/patch_paths.tcl > $(NSR_BUILD)/final/patch_paths_$$corner.log 2>&1 \
+	        || { tail -20 $(NSR_BUILD)/final/patch_paths_$$corner.log; exit 1; }; \
+	    grep '^PATCH' $(NSR_BUILD)/final/patch_paths_$$corner.log; \
+	done
 
 # Router violations and slack of the ECO stage
 nsr-check-route: $(NSR_ECO).odb
