@@ -15,3 +15,19 @@ flexen_dba,setup_slack_ns,0.020527
 flexen_dba,synth_cells,53228
 flexen_dba,timed_endpoints,58514
 flexen_dba,wire_length_um,574233
+flexen_dba_nsr,bench_flood_map_cycles,3993
+flexen_dba_nsr,bench_map_cycles,3028
+flexen_dba_nsr,bench_report_stall_cycles,0
+flexen_dba_nsr,cell_area_um2,9464.11
+flexen_dba_nsr,core_area_um2,41637.2
+flexen_dba_nsr,die_area_um2,42515.3
+flexen_dba_nsr,excepted_endpoints,70
+flexen_dba_nsr,exceptions,14
+flexen_dba_nsr,hold_slack_ns,0.006714
+flexen_dba_nsr,max_delays_ns,22.727
+flexen_dba_nsr,period_ns,0.909
+flexen_dba_nsr,power_mw,229.412
+flexen_dba_nsr,setup_slack_ns,0.020527
+flexen_dba_nsr,synth_cells,53898
+flexen_dba_nsr,timed_endpoints,58520
+flexen_dba_nsr,wire_length_um,574284
