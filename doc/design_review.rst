@@ -151,3 +151,49 @@ argument (tb/flexen_dba_tb.sv). The status of each covering test is in the READM
      - high
      - The asynchronous output only gates pins. A synchronously asserted copy drives every other reset.
      - ``resets`` (reset in each cycle of an AXI command)
+
+Release 1.1 ECO
+---------------
+
+The plan for release 1.1 (doc/plan.rst, Release 1.1) was reviewed the same way against the released
+project. Each row is a case that broke it, with the fix that the plan now carries and the run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Release 1.0 stores profile bits 31:16 as written, and its own ``exact`` run writes ONU 2's row with
+       bit 16 set. Under 1.1 that ONU loses DBRu, so a 1.0 driver that wrote a 1 there turns a reporting
+       ONU into one whose estimate is never refreshed.
+     - high
+     - Bit 16 is stated as a change that software sees, in doc/interface.rst and doc/release_notes.rst,
+       which ask for 0 in reserved bits. The patched bench gives ONU 2's row its 1.1 meaning and adds an
+       ``nsr`` ONU to ``exact``, so both DBRu values are compared within the twelve runs.
+     - Patched ``exact`` against the patched model; ``make nsr-bench-1.0``, the same bench failing on the
+       1.0 RTL
+   * - E2
+     - The 1.0 chain's ECO stage hashes its patch folder, so a netlist patch put there is applied to 1.0
+       itself on the next rebuild, and 1.0's equivalence and GDS checksum fail. Run under a second build
+       folder, the flow places the 1.1 netlist afresh, and the frozen placement check fails on nearly every
+       cell.
+     - high
+     - A make include, build folder and patch folder of its own (eco/nsr), reading the 1.0 routed
+       database by its path. flow/flow.mk and flow/setup.tcl unchanged. Old cells locked around detailed
+       placement.
+     - ``make check-release-1.0`` (GDS and netlist SHA-256 of run 009); the ECO's ``frozen`` check
+   * - E3
+     - The chain list is written by the placement stage alone. One new flop in a 924-flop chain of
+       inverting scan flops makes the chain shift out the inverse of its input, and a shift simulation or
+       tester that uses the 1.0 list fails on about half of that chain's bits.
+     - medium
+     - The new flop joins one chain, which gains an end inverter, so its inversion count stays even. The
+       ECO stage writes its own chain list, which the shift simulation, the scan check and the
+       integration notes use.
+     - Scan shift simulation through every chain of the ECO's final netlist, with chain 10 at 925 flops
