@@ -74,6 +74,8 @@ NSR_ECO_INPUTS = $(NSR_BASE_DB) $(NSR_BASE_CHAINS) $(NSR_PATCH) $(FLOW_TREE_COMM
 
 nsr-eco: $(NSR_ECO).odb
 
+$(NSR_BASE_CHAINS): $(FLOW_BUILD)/place/$(DESIGN).odb ;
+
 $(NSR_BUILD)/eco/inputs.sha256: $(NSR_ECO_INPUTS) FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(NSR_ECO_INPUTS); echo "$(PNR)"; } > $@.new
