@@ -15,8 +15,16 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 
+# A routed picture of part of the die (FLOW_PICTURE_AREA, x0 y0 x1 y1 in um) names its cells
 if {$style eq "routed"} {
-    save_image -area [list 0 0 $die_right $die_top] -width 2400 $::env(FLOW_PICTURE)
+    set area [list 0 0 $die_right $die_top]
+    set width 2400
+    if {[info exists ::env(FLOW_PICTURE_AREA)] && $::env(FLOW_PICTURE_AREA) ne ""} {
+        set area $::env(FLOW_PICTURE_AREA)
+        set width 1600
+        gui::set_display_controls "Misc/Instances/Names" visible true
+    }
+    save_image -area $area -width $width $::env(FLOW_PICTURE)
     exit
 }
 if {$style ne "floorplan"} {
