@@ -8,9 +8,12 @@ time and power it. Figures name the run that made them, and runs/ keeps each run
 Hand-off views
 --------------
 
-``make views`` builds every view from the final database (after the ECO stage) into
-``build/flexen_dba/views/``. The abstract and the three timing models are also committed under views/,
-and sign-off compares the committed files with the rebuilt ones.
+``make views`` builds every view of release 1.0 from the final database (after the ECO stage) into
+``build/flexen_dba/views/``, and ``make nsr-views`` those of release 1.1 from the final database of its
+ECO into ``build/flexen_dba_nsr/views/``. The abstracts and timing models of both are also committed, under
+views/ and views/nsr/, and sign-off compares the committed files with the rebuilt ones. The two releases
+have the same ports, pins, outline and placement, so their abstracts are equal. Their timing models differ
+by the patch's 0.4 um2 of cell area and by 0.01 ps in some table entries (see Release 1.1 below).
 
 .. list-table::
    :header-rows: 1
@@ -251,12 +254,17 @@ after placement (run 009):
      - ``sensor_clk``
      - 19 flops
 
+In release 1.1 chain 10 holds 925 flops and ends in an inverter, so that it still does not invert as a
+whole (run 010). The other chains are as above.
+
 Shift runs at 100 MHz on all three clock pins, with ``scan_mode`` and ``scan_en`` high, and every port is
 given 3 ns outside the block in that mode. In run 009 shift timing has +1.6 ns of setup and +6.7 ps of hold
 slack at worst, and the shift simulation through every chain on the final netlist compared 16,355 bits.
 Scan flops have no asynchronous reset, so a test program drives the reset pins directly in scan mode.
 The chains invert where the scan flop has only an inverted output, which the pattern generator must know:
-the chain list with each flop's order and polarity is ``build/flexen_dba/place/scan_chains.txt``.
+the chain list with each flop's order and polarity is ``build/flexen_dba/place/scan_chains.txt`` for
+release 1.0 and ``build/flexen_dba_nsr/views/scan_chains.txt``, written by the ECO stage, for release 1.1.
+A tester that uses the 1.0 list on a 1.1 block fails on chain 10.
 
 Sensor
 ------
@@ -277,6 +285,20 @@ Their Liberty is typical only, so sign-off times them at every corner with a 10%
 delays, and their power is an estimate as above. They have no layout in the kit, so their GDS cells are
 black boxes and DRC and LVS take them as their LEF pins. The chip must merge real memory layouts of the
 same abstracts.
+
+Release 1.1
+-----------
+
+Release 1.1 gives burst profile bit 16 the meaning ``nsr``. Every structure of an ONU whose profile row
+has it set carries DBRu 0 (doc/interface.rst, Burst profiles). Software must write 0 into the reserved bits
+of a profile row, because a 1.0 driver that wrote 1 into bit 16 would now turn a reporting ONU into one
+that is never asked for a report. doc/release_notes.rst lists the change.
+
+The block was changed by an ECO on the 1.0 layout. Ports, pins, pin order, outline, placement and clock
+tree are those of 1.0, apart from one register added beside the map builder's stage-3 registers (a new
+clock sink), one tie cell removed and one inverter added at the end of chain 10 (run 010). Port timing,
+power, IR drop and clock latency are those of 1.0 within the figures' last digit, so the sections above
+hold for both releases. The 1.1 views come from the ECO's own database and must be used with a 1.1 block.
 
 What was not checked
 --------------------
