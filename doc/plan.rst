@@ -418,7 +418,8 @@ hashes, are unchanged. Release 1.1 has its own make include, patch folder and bu
    repaired with every old cell and net held, so only the patch can change. The nets whose pins changed
    lose their wiring and are routed again, and the rows are filled.
 
-The patch for ``nsr``, written from the cone comparison and the released database before the layout run:
+The patch for ``nsr``, from the cone comparison and the released database, as written down before the
+release run's layout (the first try of the stage, in run 010, had three slew buffers more):
 
 .. list-table::
    :header-rows: 1

@@ -66,18 +66,24 @@ then cleared, then set again. The same bench fails its exact run on the 1.0 RTL.
 Sign-off
 ~~~~~~~~
 
+Run 011 built both releases from a clean clone of commit 76b180c (runs/011-release-1.1.rst). The 1.0
+rebuild's GDS and netlist have the SHA-256 of the 1.0 release run, and both sign-off configurations ended
+in SIGNOFF PASS, the 1.1 one also with the release bars.
+
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
+     - Release 1.1
    * - Bench, twelve runs on the 1.1 RTL
-     - (run 010)
+     - pass, and the ``exact`` run fails on the 1.0 RTL
    * - Equivalence of the ECO netlist with the 1.1 RTL
-     - (run 010)
-   * - Cells added, removed and moved by the ECO
-     - (run 010)
+     - proved
+   * - Cells added, removed, resized and moved by the ECO
+     - 2, 1, 0 and 0, with 8 nets routed again (the nets whose pins changed)
    * - Setup and hold slack, SS and FF
-     - (run 010)
+     - +20.5 ps setup at SS, +6.7 ps hold at FF, as in 1.0
+   * - Scan chains
+     - 16, chain 10 of 925 flops with an end inverter
    * - Sign-off verdict of the ECO database
-     - (run 010)
+     - SIGNOFF PASS, and SIGNOFF PASS with the release bars
