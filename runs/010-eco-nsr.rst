@@ -172,9 +172,8 @@ the 1.0 final database and the ECO's alike, because the clocks were trimmed on t
 keeps 1.0's tree, so its database is held to 1.0's table read the same way, within 1 ps. Sign-off's own
 clock skew on extracted parasitics is 21.1 ps for both.
 
-Equivalence of the ECO stage's netlist with the patched RTL (``make nsr-equiv``)::
-
-    Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+``make nsr-equiv`` proved the ECO stage's netlist equivalent to the patched RTL, with ``scan_en`` held at 0
+(exit code 0).
 
 The patched bench against the 1.0 RTL (``make nsr-bench-1.0``) fails its exact run at ONU 2's first
 structure, and nothing else::
