@@ -255,7 +255,7 @@ after placement (run 009):
      - 19 flops
 
 In release 1.1 chain 10 holds 925 flops and ends in an inverter, so that it still does not invert as a
-whole (run 010). The other chains are as above.
+whole (runs 010 and 011). The other chains are as above.
 
 Shift runs at 100 MHz on all three clock pins, with ``scan_mode`` and ``scan_en`` high, and every port is
 given 3 ns outside the block in that mode. In run 009 shift timing has +1.6 ns of setup and +6.7 ps of hold
@@ -296,7 +296,7 @@ that is never asked for a report. doc/release_notes.rst lists the change.
 
 The block was changed by an ECO on the 1.0 layout. Ports, pins, pin order, outline, placement and clock
 tree are those of 1.0, apart from one register added beside the map builder's stage-3 registers (a new
-clock sink), one tie cell removed and one inverter added at the end of chain 10 (run 010). Port timing,
+clock sink), one tie cell removed and one inverter added at the end of chain 10 (runs 010 and 011). Port timing,
 power, IR drop and clock latency are those of 1.0 within the figures' last digit, so the sections above
 hold for both releases. The 1.1 views come from the ECO's own database and must be used with a 1.1 block.
 
