@@ -48,6 +48,7 @@ FLOW_BLOCK = $(DESIGN)
 FLOW_BUILD = $(BUILD)
 
 include tools/tools.mk
+include tb/bench.mk
 include flow/flow.mk
 include eco/nsr/nsr.mk
 
@@ -64,10 +65,14 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 # Sources, bench, coverage and mutants, the early sign-off of the placed design, the flow through
 # detailed routing with its netlist proved against the RTL, and the floorplan and scan targets.
 # Release 1.1 adds its bench, which must fail on the 1.0 RTL, and its ECO stage on the routed 1.0
-# database, proved against the patched RTL. The bench checks need no layout, so `make -j3 ci` runs
-# them beside the flow.
-.PHONY: ci ci-bench ci-early ci-equiv ci-nsr ci-nsr-layout early
-ci: ci-bench ci-early ci-equiv check-floorplan check-route ci-nsr ci-nsr-layout
+# database, proved against the patched RTL. The bench also runs from random start values, and must
+# fail there with the reset drive of the 1.0 bench. The bench checks need no layout, so `make -j3 ci`
+# runs them beside the flow.
+.PHONY: ci ci-bench ci-early ci-equiv ci-nsr ci-nsr-layout ci-random-start early
+ci: ci-bench ci-early ci-equiv check-floorplan check-route ci-nsr ci-nsr-layout ci-random-start
+
+ci-random-start: bench-random-start
+	$(MAKE) bench-random-start-bad
 
 ci-nsr: nsr-bench
 	$(MAKE) nsr-bench-1.0
