@@ -134,6 +134,8 @@ reset-sim:
 # that stitched it. The kit models RVT only, so the other flavours get renamed copies.
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 SCAN_CHAIN_LIST ?= $(FLOW_BUILD)/place/scan_chains.txt
+# Spare flops on this list are accepted off the chains
+SCAN_SPARE_LIST ?=
 SCAN_DIR = $(BUILD)/checks/scan_shift
 SCAN_TIMEOUT ?= 3600
 
@@ -146,25 +148,63 @@ check-scan:
 	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(SCAN_DIR)/cells/L_$$(basename $$model); \
 	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(SCAN_DIR)/cells/SL_$$(basename $$model); \
 	done
-	tclsh checks/scan_chains.tcl $(SCAN_CHAIN_LIST) $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains.hex; rules=$$?; \
+	tclsh checks/scan_chains.tcl $(SCAN_CHAIN_LIST) $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains.hex $(SCAN_SPARE_LIST); rules=$$?; \
 	timeout $(SCAN_TIMEOUT) $(SIM) $(SCAN_NETLIST) -nospecify $$(printf -- '-v %s ' $(SCAN_DIR)/cells/*.v) \
 	    $(MACRO_MODELS) tb/scan_shift_tb.sv --top scan_shift_tb --seed 1 +chains=$(SCAN_DIR)/scan_chains.hex \
 	    > $(SCAN_DIR)/sim.log 2>&1; shift=$$?; \
 	grep -E 'PASS scan_shift|FAIL scan_shift|^chain [0-9]+:' $(SCAN_DIR)/sim.log || tail -5 $(SCAN_DIR)/sim.log; \
 	test $$rules -eq 0 && test $$shift -eq 0 && grep -q '^PASS scan_shift' $(SCAN_DIR)/sim.log
 
-# Clock insertion delay and skew at the flops, on a database after the clock tree
-CLOCK_CHECK_STAGE ?= cts
-CLOCK_CHECK_LOG = $(FLOW_BUILD)/$(CLOCK_CHECK_STAGE)/clock_skew.log
+# Clock latency and skew at the register clock pins, on a database after the clock tree
+#
+# A final database is read with the extracted parasitics of the sign-off run on it, at the
+# corner where sign-off reports clock skew (slow, its SS), and compared with sign-off's sink
+# latencies there. A placed or cts database is read with the placement estimate. Another
+# build folder, such as an ECO's, is named by CLOCK_CHECK_BUILD with its sign-off output
+# in CLOCK_CHECK_SIGNOFF.
+CLOCK_CHECK_STAGE ?= final
+CLOCK_CHECK_BUILD ?= $(FLOW_BUILD)
+CLOCK_CHECK_SIGNOFF ?= $(if $(filter final,$(CLOCK_CHECK_STAGE)),$(SIGNOFF_OUT))
+CLOCK_CHECK_CORNER ?= slow
+CLOCK_CHECK_SIGNOFF_CORNER ?= SS
+CLOCK_CHECK_BASELINE ?=
+CLOCK_CHECK_DIR ?= $(CLOCK_CHECK_BUILD)/$(CLOCK_CHECK_STAGE)
+CLOCK_CHECK_TABLE ?= $(CLOCK_CHECK_DIR)/clock_skew.txt
+CLOCK_CHECK_LOG ?= $(CLOCK_CHECK_DIR)/clock_skew.log
+CLOCK_CHECK_WORK ?= $(CLOCK_CHECK_BUILD)/checks
 
-.PHONY: check-clocks
-check-clocks: $(FLOW_BUILD)/$(CLOCK_CHECK_STAGE)/$(DESIGN).odb
-	FLOW_STAGE_DIR=$(FLOW_BUILD)/checks CLOCK_CHECK_STAGE=$(CLOCK_CHECK_STAGE) \
-	CLOCK_CHECK_TABLE=$(FLOW_BUILD)/$(CLOCK_CHECK_STAGE)/clock_skew.txt \
-	    $(PNR) checks/clock_skew.tcl > $(CLOCK_CHECK_LOG) 2>&1; status=$$?; \
-	cat $(FLOW_BUILD)/$(CLOCK_CHECK_STAGE)/clock_skew.txt 2>/dev/null; \
-	grep -E '^(PASS|FAIL) clock_skew' $(CLOCK_CHECK_LOG) || tail -5 $(CLOCK_CHECK_LOG); \
+# Parasitics and sink latencies in a sign-off output folder
+clock_check_spef = $(if $(1),$(abspath $(1))/parasitics/$(CLOCK_CHECK_SIGNOFF_CORNER).spef)
+clock_check_sinks = $(if $(1),$(abspath $(1))/timing/func/$(CLOCK_CHECK_SIGNOFF_CORNER)/sta.tsv)
+
+# One session: sign-off folder, table, baseline and log
+clock_check = FLOW_BUILD=$(abspath $(CLOCK_CHECK_BUILD)) FLOW_STAGE_DIR=$(abspath $(CLOCK_CHECK_WORK)) \
+    CLOCK_CHECK_STAGE=$(CLOCK_CHECK_STAGE) CLOCK_CHECK_CORNER=$(CLOCK_CHECK_CORNER) \
+    CLOCK_CHECK_SPEF=$(call clock_check_spef,$(1)) CLOCK_CHECK_SIGNOFF_SINKS=$(call clock_check_sinks,$(1)) \
+    CLOCK_CHECK_TABLE=$(abspath $(2)) CLOCK_CHECK_BASELINE=$(if $(3),$(abspath $(3))) \
+    $(PNR) checks/clock_skew.tcl > $(4) 2>&1
+
+.PHONY: check-clocks check-clocks-bad
+check-clocks: $(CLOCK_CHECK_BUILD)/$(CLOCK_CHECK_STAGE)/$(DESIGN).odb
+	@mkdir -p $(sort $(dir $(CLOCK_CHECK_TABLE) $(CLOCK_CHECK_LOG)))
+	rm -f $(CLOCK_CHECK_TABLE)
+	$(call clock_check,$(CLOCK_CHECK_SIGNOFF),$(CLOCK_CHECK_TABLE),$(CLOCK_CHECK_BASELINE),$(CLOCK_CHECK_LOG)); status=$$?; \
+	cat $(CLOCK_CHECK_TABLE) 2>/dev/null; \
+	grep -E '^(SIGNOFF |PASS clock_skew|FAIL clock_skew)' $(CLOCK_CHECK_LOG) || tail -5 $(CLOCK_CHECK_LOG); \
 	test $$status -eq 0 && grep -q '^PASS clock_skew' $(CLOCK_CHECK_LOG)
+
+# The check must fail on a baseline 2 ps below the measured clk skew, and on a sign-off
+# folder without parasitics.
+CLOCK_CHECK_BAD_DIR ?= $(CLOCK_CHECK_WORK)/clock_skew_bad
+
+check-clocks-bad: check-clocks
+	rm -rf $(CLOCK_CHECK_BAD_DIR)
+	mkdir -p $(CLOCK_CHECK_BAD_DIR)/signoff
+	awk '$$1 == "clk" { $$6 = sprintf("%.2f", $$6 - 2) } { print }' $(CLOCK_CHECK_TABLE) > $(CLOCK_CHECK_BAD_DIR)/low.baseline
+	$(call clock_check,$(CLOCK_CHECK_SIGNOFF),$(CLOCK_CHECK_BAD_DIR)/low.txt,$(CLOCK_CHECK_BAD_DIR)/low.baseline,$(CLOCK_CHECK_BAD_DIR)/low.log); \
+	test $$? -ne 0 && grep -E '^FAIL clock_skew .*clk skew [0-9.]+ ps against [0-9.]+ ps in the baseline' $(CLOCK_CHECK_BAD_DIR)/low.log
+	$(call clock_check,$(CLOCK_CHECK_BAD_DIR)/signoff,$(CLOCK_CHECK_BAD_DIR)/no_spef.txt,,$(CLOCK_CHECK_BAD_DIR)/no_spef.log); \
+	test $$? -ne 0 && grep -E '^FAIL clock_skew no parasitics ' $(CLOCK_CHECK_BAD_DIR)/no_spef.log
 
 # The four tools named above must be installed; CI checks this before the build
 .PHONY: tool-check
