@@ -170,18 +170,23 @@ nsr-bench-1.0: $(NSR_SRC)/design.json
 nsr-checks: $(NSR_FINAL).odb $(NSR_FINAL).v $(NSR_CHAINS)
 	$(NSR_MAKE) check-scan SCAN_NETLIST=$(NSR_FINAL).v SCAN_CHAIN_LIST=$(NSR_CHAINS)
 	tclsh checks/slvt_share.tcl $(NSR_FINAL).def
-	@# Baseline: the 1.0 final database read the same way, for its table alone
-	rm -f $(NSR_BUILD)/final/clock_skew_1.0.txt
-	-FLOW_STAGE_DIR=$(abspath $(NSR_BUILD))/checks CLOCK_CHECK_STAGE=final \
+	@# Baseline: the 1.0 final database read the same way, with the parasitics of its own sign-off run
+	rm -f $(NSR_BUILD)/final/clock_skew_1.0.txt $(NSR_BUILD)/final/clock_skew.txt
+	FLOW_STAGE_DIR=$(abspath $(NSR_BUILD))/checks CLOCK_CHECK_STAGE=final CLOCK_CHECK_CORNER=$(CLOCK_CHECK_CORNER) \
+	CLOCK_CHECK_SPEF=$(call clock_check_spef,$(SIGNOFF_OUT)) \
+	CLOCK_CHECK_SIGNOFF_SINKS=$(call clock_check_sinks,$(SIGNOFF_OUT)) \
 	CLOCK_CHECK_TABLE=$(abspath $(NSR_BUILD))/final/clock_skew_1.0.txt \
-	    $(PNR) checks/clock_skew.tcl > $(NSR_BUILD)/final/clock_skew_1.0.log 2>&1
-	test -s $(NSR_BUILD)/final/clock_skew_1.0.txt
+	    $(PNR) checks/clock_skew.tcl > $(NSR_BUILD)/final/clock_skew_1.0.log 2>&1 \
+	    || { grep '^FAIL clock_skew' $(NSR_BUILD)/final/clock_skew_1.0.log || tail -5 $(NSR_BUILD)/final/clock_skew_1.0.log; exit 1; }
 	FLOW_BUILD=$(abspath $(NSR_BUILD)) FLOW_STAGE_DIR=$(abspath $(NSR_BUILD))/checks CLOCK_CHECK_STAGE=final \
+	CLOCK_CHECK_CORNER=$(CLOCK_CHECK_CORNER) CLOCK_CHECK_SPEF=$(call clock_check_spef,$(NSR_SIGNOFF_OUT)) \
+	CLOCK_CHECK_SIGNOFF_SINKS=$(call clock_check_sinks,$(NSR_SIGNOFF_OUT)) \
 	CLOCK_CHECK_TABLE=$(abspath $(NSR_BUILD))/final/clock_skew.txt \
 	CLOCK_CHECK_BASELINE=$(abspath $(NSR_BUILD))/final/clock_skew_1.0.txt \
 	    $(PNR) checks/clock_skew.tcl > $(NSR_BUILD)/final/clock_skew.log 2>&1; status=$$?; \
 	cat $(NSR_BUILD)/final/clock_skew.txt 2>/dev/null; \
-	grep -E '^(PASS|FAIL) clock_skew' $(NSR_BUILD)/final/clock_skew.log || tail -5 $(NSR_BUILD)/final/clock_skew.log; \
+	grep -E '^(SIGNOFF |PASS clock_skew|FAIL clock_skew)' $(NSR_BUILD)/final/clock_skew.log \
+	    || tail -5 $(NSR_BUILD)/final/clock_skew.log; \
 	test $$status -eq 0 && grep -q '^PASS clock_skew' $(NSR_BUILD)/final/clock_skew.log
 	tclsh checks/sensor_ir.tcl $(NSR_SIGNOFF_OUT)/ir $(IR_SUPPLY_V)
 	$(MAKE) nsr-check-route
