@@ -23,10 +23,10 @@ proc plain {name} {
     return [string trim [string map {\\ {}} $name]]
 }
 
-if {[llength $argv] != 3} {
-    fail "usage: scan_chains.tcl CHAIN_LIST NETLIST TABLE"
+if {[llength $argv] ni {3 4}} {
+    fail "usage: scan_chains.tcl CHAIN_LIST NETLIST TABLE ?SPARE_LIST?"
 }
-lassign $argv chain_file netlist_file table_file
+lassign $argv chain_file netlist_file table_file spare_file
 
 # Chain list
 set chains {}
@@ -51,16 +51,44 @@ if {[llength $chains] != 16} {
     fail "[llength $chains] chains in $chain_file, the design has 16"
 }
 
-# Masters, pin nets and drivers from the netlist
+# Spare list: comment lines, the header, then one cell a line
+set spares {}
+if {$spare_file ne ""} {
+    set header_seen 0
+    foreach line [split [string trimright [read_text $spare_file] \n] \n] {
+        if {!$header_seen} {
+            if {[string match #* $line]} {
+                continue
+            }
+            if {$line ne "instance,cell,island,x_um,y_um,orientation"} {
+                fail "no header in $spare_file: $line"
+            }
+            set header_seen 1
+        } elseif {[regexp {^(spare_\w+),(\w+),[0-9]{2},-?[0-9.]+,-?[0-9.]+,\w+$} $line -> name master]} {
+            dict set spares $name $master
+        } else {
+            fail "unparsed line in $spare_file: $line"
+        }
+    }
+    if {[dict size $spares] == 0} {
+        fail "no cells in $spare_file"
+    }
+}
+
+# Masters, pin nets, drivers and loads from the netlist
 set inputs {}
+set outputs {}
 set statements [split [regsub -all {//[^\n]*} [read_text $netlist_file] {}] {;}]
 foreach statement $statements {
     set statement [string trim $statement]
     if {[regexp {^input\s+(?:\[[^\]]*\]\s*)?(\S+)$} $statement -> port]} {
         lappend inputs $port
+    } elseif {[regexp {^output\s+(?:\[[^\]]*\]\s*)?(\S+)$} $statement -> port]} {
+        lappend outputs $port
     } elseif {[regexp {^assign\s+(\S+)\s*=\s*(\S+)$} $statement -> target source]} {
         set driver([plain $target]) [list assign $source]
         incr drivers([plain $target])
+        lappend load([plain $source]) "assign to [plain $target]"
     } elseif {[regexp {^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$} $statement -> master name connections]} {
         if {$master in {module input output wire inout}} {
             continue
@@ -70,9 +98,14 @@ foreach statement $statements {
         foreach {- pin net} [regexp -all -inline {\.(\w+)\s*\(([^()]*)\)} $connections] {
             set net [plain $net]
             dict set pins($name) $pin $net
-            if {$pin in $output_pins && $net ne ""} {
+            if {$net eq ""} {
+                continue
+            }
+            if {$pin in $output_pins} {
                 set driver($net) [list $name $pin]
                 incr drivers($net)
+            } else {
+                lappend load($net) $name/$pin
             }
         }
     }
@@ -144,6 +177,52 @@ proc driving_flop {name} {
     return ""
 }
 
+# Port behind a scan enable pin through buffers and inverters, with the inversion count
+proc enable_source {name} {
+    set net [dict get $::pins($name) SE]
+    set inversions 0
+    for {set depth 0} {$depth < 32} {incr depth} {
+        regsub {\[\d+\]$} $net {} base
+        if {$base in $::inputs} {
+            return [list $net $inversions]
+        }
+        if {![info exists ::driver($net)]} {
+            return {}
+        }
+        lassign $::driver($net) cell pin
+        if {$cell eq "assign"} {
+            set net $pin
+            continue
+        }
+        if {[is_flop $cell] || [input_pins $cell] ne "A"} {
+            return {}
+        }
+        if {[string match INV* $::master_of($cell)]} {
+            incr inversions
+        }
+        set net [dict get $::pins($cell) A]
+    }
+    return {}
+}
+
+# What a net feeds: cell pins, assigns and output ports
+proc net_loads {net} {
+    set loads [expr {[info exists ::load($net)] ? $::load($net) : {}}]
+    regsub {\[\d+\]$} $net {} base
+    if {$base in $::outputs} {
+        lappend loads "port $net"
+    }
+    return $loads
+}
+
+proc tie_driven {net} {
+    if {![info exists ::driver($net)]} {
+        return 0
+    }
+    set cell [lindex $::driver($net) 0]
+    return [expr {$cell ne "assign" && [regexp {^TIE(HI|LO)} $::master_of($cell)]}]
+}
+
 # A synchronizer's first stage is fed straight from a flop of another asynchronous clock
 proc is_first_stage {name} {
     set source [driving_flop $name]
@@ -202,6 +281,61 @@ foreach chain $chains {
     incr index
 }
 
+# Every scan flop is on a chain with its enable from scan_en, or is a listed spare. A spare is
+# accepted only while its QN drives nothing and its SI and SE are tied.
+set chained {}
+foreach chain $chains {
+    foreach flop [dict get $chain flops] {
+        dict set chained $flop 1
+    }
+}
+set spare_flops 0
+foreach name [lsort [array names master_of]] {
+    if {![regexp {^SDF[HL]} $master_of($name)]} {
+        continue
+    }
+    if {[dict exists $chained $name]} {
+        if {[dict exists $spares $name]} {
+            lappend faults "spare $name is on a chain"
+        }
+        set source [enable_source $name]
+        if {$source eq ""} {
+            lappend faults "$name has its SE from no port"
+        } elseif {[lindex $source 0] ne "scan_en" || [lindex $source 1] % 2 != 0} {
+            lappend faults "$name has its SE from [lindex $source 0] through [lindex $source 1] inverters, not from scan_en"
+        }
+        continue
+    }
+    if {![dict exists $spares $name]} {
+        lappend faults "scan flop $name is on no chain[expr {$spare_file eq {} ? {} : { and not on the spare list}}]"
+        continue
+    }
+    set accepted 1
+    if {[dict exists $pins($name) QN]} {
+        set loads [net_loads [dict get $pins($name) QN]]
+        if {[llength $loads] > 0} {
+            lappend faults "spare flop $name QN drives [lindex $loads 0][expr {[llength $loads] > 1 ? " and [expr {[llength $loads] - 1}] more" : ""}]"
+            set accepted 0
+        }
+    }
+    foreach pin {SI SE} {
+        if {![dict exists $pins($name) $pin] || ![tie_driven [dict get $pins($name) $pin]]} {
+            lappend faults "spare flop $name has $pin not tied"
+            set accepted 0
+        }
+    }
+    incr spare_flops $accepted
+}
+dict for {name master} $spares {
+    if {[regexp {^SDF[HL]} $master] && ![info exists master_of($name)]} {
+        lappend faults "listed spare flop $name is not in the netlist"
+    }
+}
+
+if {$spare_file ne ""} {
+    puts "scan_chains: $spare_flops listed spare flops accepted off the chains"
+}
+
 set stream [open $table_file w]
 puts $stream [join $table \n]
 close $stream
@@ -209,4 +343,4 @@ close $stream
 if {[llength $faults] > 0} {
     fail "[llength $faults] faults: [join [lrange $faults 0 3] {; }]"
 }
-puts "PASS scan_chains 16 chains, $flop_count flops, longest $longest, $sensor_falling falling-edge flops at the head of the sensor chain, no chain ends on a synchronizer first stage"
+puts "PASS scan_chains 16 chains, $flop_count flops, longest $longest, $sensor_falling falling-edge flops at the head of the sensor chain, no chain ends on a synchronizer first stage, every chained flop enabled from scan_en, $spare_flops spare flops off the chains"

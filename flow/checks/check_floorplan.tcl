@@ -397,8 +397,33 @@ if {[catch {
     set unjustified {}
     set loose_enable 0
     set scanned_first_stages 0
+
+    # A scan flop off the chains is a spare only while it is on the spare list and its output
+    # drives nothing
+    set spare_names {}
+    if {[info exists ::env(FLOW_CHECK_SPARE_LIST)] && $::env(FLOW_CHECK_SPARE_LIST) ne ""} {
+        set stream [open $::env(FLOW_CHECK_SPARE_LIST)]
+        foreach line [split [read $stream] \n] {
+            if {$line eq "" || [string match #* $line] || [string match instance,* $line]} {
+                continue
+            }
+            if {![regexp {^(spare_[^,]+),} $line -> name]} {
+                error "unparsed line in the spare list: $line"
+            }
+            dict set spare_names $name 1
+        }
+        close $stream
+    }
+    set spares 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
+        if {[regexp {^SDF[HL]x} $master] && [$inst getName] ni $chained && [dict exists $spare_names [$inst getName]]} {
+            set output [[$inst findITerm QN] getNet]
+            if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] == 1} {
+                incr spares
+                continue
+            }
+        }
         if {[regexp {^SDF[HL]x} $master]} {
             if {[$inst getName] ni $chained} {
                 incr unchained
@@ -428,7 +453,7 @@ if {[catch {
         }
     }
     result scan_chains [expr {[llength $chain_faults] == 0 && $unchained == 0}] \
-        "[llength $expected_clocks] chains, [llength $chained] flops chained, $unchained scan flops left out [lrange $chain_faults 0 2]"
+        "[llength $expected_clocks] chains, [llength $chained] flops chained, $unchained scan flops left out, $spares spare flops with open outputs [lrange $chain_faults 0 2]"
     result plain_flops [expr {[llength $unjustified] == 0}] \
         "$plain_flops flops left plain, [llength $unjustified] of them neither reset synchronizer nor synchronizer first stage [lrange $unjustified 0 2]"
     result scan_enable [expr {$loose_enable == 0}] "$loose_enable scan flops whose SE is not reached from scan_en"
