@@ -51,6 +51,7 @@ include tools/tools.mk
 include tb/bench.mk
 include flow/flow.mk
 include eco/nsr/nsr.mk
+include eco/spare/spare.mk
 
 # The layout names the synthesized netlist by its absolute path
 $(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST)
@@ -65,14 +66,18 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 # Sources, bench, coverage and mutants, the early sign-off of the placed design, the flow through
 # detailed routing with its netlist proved against the RTL, and the floorplan and scan targets.
 # Release 1.1 adds its bench, which must fail on the 1.0 RTL, and its ECO stage on the routed 1.0
-# database, proved against the patched RTL. The bench also runs from random start values, and must
-# fail there with the reset drive of the 1.0 bench. The bench checks need no layout, so `make -j3 ci`
-# runs them beside the flow.
-.PHONY: ci ci-bench ci-early ci-equiv ci-nsr ci-nsr-layout ci-random-start early
-ci: ci-bench ci-early ci-equiv check-floorplan check-route ci-nsr ci-nsr-layout ci-random-start
+# database, proved against the patched RTL. Release 1.2 adds the spare stage on the 1.1 database,
+# its proof against the 1.1 RTL and its frozen table and goals. The bench also runs from random
+# start values, and must fail there with the reset drive of the 1.0 bench. The bench checks need no
+# layout, so `make -j3 ci` runs them beside the flow.
+.PHONY: ci ci-bench ci-early ci-equiv ci-nsr ci-nsr-layout ci-random-start ci-spare-layout early
+ci: ci-bench ci-early ci-equiv check-floorplan check-route ci-nsr ci-nsr-layout ci-random-start ci-spare-layout
 
 ci-random-start: bench-random-start
 	$(MAKE) bench-random-start-bad
+
+ci-spare-layout: spare-equiv spare-check-route $(SPARE_FINAL).def
+	signoff run $(SPARE_SIGNOFF_CONFIG) --only lock,frozen,goals --out $(SPARE_BUILD)/signoff_frozen
 
 ci-nsr: nsr-bench
 	$(MAKE) nsr-bench-1.0
@@ -101,6 +106,8 @@ signoff: final gds views
 	$(MAKE) check-floorplan FLOW_CHECK_STAGE=final
 	$(MAKE) check-release-1.0
 	$(MAKE) nsr-signoff
+	$(MAKE) check-release-1.1
+	$(MAKE) spare-signoff
 
 # The rebuilt 1.0 database is the released one: its GDS and netlist have the SHA-256 of the release run
 .PHONY: check-release-1.0

@@ -91,6 +91,11 @@ foreach bterm [$block getBTerms] {
 add_label -position [list [expr {$south_right + 3}] -3.5] -anchor "left center" -color white -size 9 \
     "report, map and frame-sync pins"
 
+# Cells to pick out (FLOW_PICTURE_HIGHLIGHT, a name pattern), such as the spare islands
+if {[info exists ::env(FLOW_PICTURE_HIGHLIGHT)] && $::env(FLOW_PICTURE_HIGHLIGHT) ne ""} {
+    select -type Inst -name $::env(FLOW_PICTURE_HIGHLIGHT) -highlight 0
+}
+
 set margin 8
 save_image -area [list -$margin -$margin [expr {$die_right + 4 * $margin}] [expr {$die_top + $margin / 2}]] \
     -width 900 $::env(FLOW_PICTURE)
