@@ -440,3 +440,107 @@ release run's layout (the first try of the stage, in run 010, had three slew buf
 The ECO's sign-off configuration (signoff/flexen_dba_nsr.toml) includes the same locked limits, holds the
 result to the 1.0 database in its ``[frozen]`` table, and bounds cells added and removed to twice this
 patch (6 each) and cells moved to none.
+
+Release 1.2: spare cells for metal-only changes
+-----------------------------------------------
+
+Releases 1.0 and 1.1 fill every free site with filler cells, so a functional fix after tape-out would need
+new base layers. Release 1.2 adds islands of spare cells to the 1.1 layout before the chip tapes out, so
+that a later fix of about ten gates and two flops can be made on metal alone anywhere in the block. The
+function is release 1.1's, and no RTL, port, memory, clock, mode or limit changes.
+
+Each island holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Inputs tied to
+   * - ``spare_NN_dff_0``, ``spare_NN_dff_1``
+     - SDFHx1, the chains' scan flop
+     - D, SI and SE low; CLK on the nearest ``clk`` leaf net
+   * - ``spare_NN_inv_0``, ``spare_NN_inv_1``
+     - INVx1
+     - low
+   * - ``spare_NN_buf_0``, ``spare_NN_buf_1``
+     - BUFx2
+     - low
+   * - ``spare_NN_nand2``, ``spare_NN_nor2``, ``spare_NN_and2``, ``spare_NN_or2``, ``spare_NN_xor2``
+     - NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1
+     - NAND2 and AND2 high, the others low
+   * - ``spare_NN_ao22``
+     - AO22x1 (a multiplexer with an inverter)
+     - high
+   * - ``spare_NN_tiehi``, ``spare_NN_tielo``
+     - TIEHIx1, TIELOx1
+     - drive the island's nets ``spare_NN_hi`` and ``spare_NN_lo``
+
+All are RVT at the smallest drive that the flow allows. The flow bars the xp cells for their pin access, and
+a metal-only fix can never upsize a spare, so an xp gate, about 36 ps slower at SS into the same load than
+the x1 cell, could cost more than the block's 20.5 ps of setup slack. AND2, OR2 and BUF start at x2 in the
+library. Outputs are left open. A spare flop is clocked now, because a flop with a tied clock pin would be an
+unclocked register to the timer and a later fix would need a clock edit. It takes the nearest leaf net of
+``clk`` that no clock gate drives, so it runs on every cycle and a fix can add its own enable from the
+spare gates. Spare flops are on no chain and the chain lists do not change. A fix that uses one puts it on
+the nearest chain of its clock with its scan enable from ``scan_en`` (doc/integration.rst).
+
+Two flops and ten gates cover a typical late fix: a missed condition in one pipeline stage (a gate or two
+into an enable or a select, a flop to hold a flag for a cycle) or a corrected constant. A fix that needs
+more takes the next island as well, since every placed cell has one within 30 um and neighbouring islands
+lie about 46 um apart.
+
+The islands stand on a diamond lattice of 23 um pitch, which reaches every place within 23 um by Manhattan
+distance. Of the lattice offsets the stage takes the one that leaves the fewest lattice points with logic to
+serve, and each island then moves to the middle of the cells that it serves. The logic fills the
+standard-cell area at an even density (62% at the floorplan), so an even spread over the area that holds
+logic is a spread in proportion to the logic: the bank columns and the channels between them, the
+scheduler and map builder along the south edge, and the register and sensor interface logic on the west
+side. A few islands at the die's edge serve only a handful of cells that no other island reaches within
+30 um. An island more than 12 um from every flop of an ungated ``clk`` leaf net would clock its spare
+flops over a long branch, which makes them the latest sinks of the tree at TT and FF. Such an island
+moves towards the nearest leaf flop as far as the reach of its own cells allows: the one at the south
+edge at x = 247 um (island 07) moves 21 um, and its branches shrink from 37 to 16 um. An island's
+cells take the free sites nearest to its centre. Sites under existing signal wires on M1
+and M2 count as taken, because a held wire cannot make way for a new cell's pins, and an island whose cells
+would lie more than 4 um from their middle moves its centre by up to two 2.7 um steps. The sensor's ring is
+a placement blockage, so no spare can stand in it.
+
+The count, written before the release run's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - Islands
+     - 44
+   * - Spare cells (14 an island, 88 of them flops)
+     - 616, 1.0% of the 61,671 placed logic cells
+   * - Tie nets
+     - 88
+   * - ``clk`` leaf nets that gain a spare flop
+     - 49
+   * - Nets routed again
+     - 137
+
+The spares are an ECO on the signed-off 1.1 database, made the way 1.1 was made on 1.0, with its own make
+include and build folder (eco/spare/spare.mk, build/flexen_dba_spare). The stage
+(flow/flexen_dba/spare_eco.tcl) reads the 1.1 final database by its path. make rebuilds 1.0 and 1.1 first,
+and ``make check-release-1.0`` and ``make check-release-1.1`` show their GDS and netlists equal to the
+release records. No cell of 1.1 moves, is resized or is removed. Every filler is taken out, the spares go
+into free sites, and the fillers that no spare overlaps go back with their names and places, so that only
+the fillers where a spare stands are gone and new ones fill the gaps around it.
+
+Only the tie nets and the clock leaf nets that gain a spare flop are routed again. The router moves
+neighbours and clock trunks to make way for new wires, and holding nets from changes does not stop it, so
+every other net is made a special net while the new wires are routed and a signal net again afterwards.
+The new wires keep to M2 and M3, with pin access on M1, so the wiring of M4 to M7 and their vias stays as
+it was. A spare flop's clock pin is first wired to the nearest flop of its leaf net on a branch net of its
+own, with the leaf net held, and the branch's wires are then merged into the leaf net. The leaf net's tree
+wiring thus stays as it was, and its new wire only reaches the spare.
+
+The sign-off configuration (signoff/flexen_dba_spare.toml) has the same locked limits, a ``[frozen]``
+table against the 1.1 final database that keeps ports, pins, pin order, outline, placement, clock tree,
+logic and the layers M4 to M7 with their vias, with ``spare_*`` excepted, and goals of cells added equal
+to the written count, none removed, resized or moved, and nets routed again at most the written count.
