@@ -1,0 +1,49 @@
+# DRC coverage review: sign-off's drc check under further seeds, and the windows they check together
+
+DRC_REVIEW_CONFIG ?= signoff/flexen_dba_spare.toml
+
+# The draw favours windows dense in cells. On release 1.1 (the release run and seeds 1 and 2) a window
+# with no cells was drawn about once in 50 seeds, so about 135 seeds reach 95% of the die's windows.
+DRC_REVIEW_SEEDS ?= $(shell seq 1 140)
+DRC_REVIEW_OUT ?= build/drc_review
+DRC_REVIEW_JOBS ?= 4
+DRC_REVIEW_SHARE ?= 95
+
+DRC_REVIEW_REPORTS = $(DRC_REVIEW_SEEDS:%=$(DRC_REVIEW_OUT)/seed_%/report.json)
+DRC_REVIEW_RUNS = $(foreach seed,$(DRC_REVIEW_SEEDS),$(seed)=$(DRC_REVIEW_OUT)/seed_$(seed))
+
+.PHONY: drc-review drc-review-bad
+
+# One run per seed. A run empties its folder first, so its log goes beside it. Its exit code is left
+# to the coverage check, which fails on a drc check that did not pass and on a missing report.
+$(DRC_REVIEW_OUT)/seed_%/report.json: | $(DRC_REVIEW_CONFIG)
+	@mkdir -p $(DRC_REVIEW_OUT)
+	-signoff run $(DRC_REVIEW_CONFIG) --only drc --seed $* -j $(DRC_REVIEW_JOBS) --out $(@D) > $(@D).log 2>&1
+	@tail -1 $(@D).log
+
+drc-review: $(DRC_REVIEW_REPORTS)
+	python3 checks/drc_windows.py --share $(DRC_REVIEW_SHARE) $(DRC_REVIEW_RUNS) > $(DRC_REVIEW_OUT)/drc_windows.log 2>&1; \
+	    status=$$?; cat $(DRC_REVIEW_OUT)/drc_windows.log; exit $$status
+
+# Bad sets: the first seed alone at the default share, and the first seed with a run folder that holds
+# no report at a share of 0. Each must fail on its own fault and on no other.
+DRC_REVIEW_BAD = $(DRC_REVIEW_OUT)/bad
+DRC_REVIEW_FIRST = $(firstword $(DRC_REVIEW_SEEDS))
+
+drc-review-bad: $(DRC_REVIEW_OUT)/seed_$(DRC_REVIEW_FIRST)/report.json
+	rm -rf $(DRC_REVIEW_BAD)
+	mkdir -p $(DRC_REVIEW_BAD)/no_report
+	python3 checks/drc_windows.py $(firstword $(DRC_REVIEW_RUNS)) > $(DRC_REVIEW_BAD)/one_seed.log 2>&1; \
+	    echo $$? > $(DRC_REVIEW_BAD)/one_seed.status
+	python3 checks/drc_windows.py --share 0 $(firstword $(DRC_REVIEW_RUNS)) missing=$(DRC_REVIEW_BAD)/no_report \
+	    > $(DRC_REVIEW_BAD)/no_report.log 2>&1; echo $$? > $(DRC_REVIEW_BAD)/no_report.status
+	@for case in one_seed no_report; do \
+	    grep -E '^(  |FAIL drc_windows)' $(DRC_REVIEW_BAD)/$$case.log || tail -5 $(DRC_REVIEW_BAD)/$$case.log; \
+	done
+	test "$$(cat $(DRC_REVIEW_BAD)/one_seed.status)" -eq 1
+	test "$$(grep -c '^  ' $(DRC_REVIEW_BAD)/one_seed.log)" -eq 1
+	grep -Eq '^  [0-9]+ of [0-9]+ windows checked \([0-9.]+%\), below 95%$$' $(DRC_REVIEW_BAD)/one_seed.log
+	test "$$(cat $(DRC_REVIEW_BAD)/no_report.status)" -eq 1
+	test "$$(grep -c '^  ' $(DRC_REVIEW_BAD)/no_report.log)" -eq 1
+	grep -Eq '^  .*/no_report: no report\.json$$' $(DRC_REVIEW_BAD)/no_report.log
+	@echo "drc-review-bad: the coverage check fails on one seed alone and on a run without a report"
