@@ -17,7 +17,7 @@ SPARE_LIST ?= $(SPARE_VIEWS)/spare_cells.csv
 ifneq ($(BUILD),$(NSR_BUILD))
 
 .PHONY: spare-eco spare-final spare-gds spare-views spare-list spare-equiv spare-checks spare-check-route \
-    spare-signoff check-release-1.1
+    spare-signoff spare-picture check-release-1.1
 
 include eco/spare/checks.mk
 
@@ -105,6 +105,11 @@ $(SPARE_LIST): $(SPARE_FINAL).odb $(FLOW_COMMON) $(FLOW_DIR)/spare_list.tcl
 
 spare-views: $(SPARE_VIEW_FILES)
 
+# README picture: the 1.2 final layout in the floorplan style, with the spares picked out
+spare-picture: $(SPARE_FINAL).def
+	FLOW_PICTURE_HIGHLIGHT='spare_*' $(MAKE) picture FLOW_PICTURE_STAGE=final FLOW_PICTURE_STYLE=floorplan \
+	    FLOW_PICTURE_DEF=$(SPARE_FINAL).def FLOW_PICTURE=$(FLOW_ROOT)/doc/$(DESIGN).png
+
 # Proof of the routed netlist against the 1.1 RTL, in a folder apart from the 1.1 proof
 spare-equiv: $(SPARE_ECO).v $(NSR_SRC)/design.json
 	$(NSR_MAKE) equiv EQUIV_NETLIST=$(abspath $(SPARE_ECO).v) EQUIV_DIR=$(NSR_BUILD)/equiv/$(SPARE)
@@ -146,6 +151,11 @@ spare-checks: $(SPARE_FINAL).odb $(SPARE_FINAL).v $(SPARE_LIST) $(NSR_CHAINS)
 	    $(PNR) $(FLOW_DIR)/checks/check_floorplan.tcl > $(SPARE_BUILD)/final/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|CHECK)' $(SPARE_BUILD)/final/check_floorplan.log; \
 	    grep -q '^CHECK PASSED' $(SPARE_BUILD)/final/check_floorplan.log && test $$status -eq 0
+	@# Without the spare list the floorplan check must fail on the 88 unchained spare flops
+	FLOW_STAGE_DIR=$(abspath $(SPARE_CHECK_DIR)) FLOW_CHECK_DB=$(abspath $(SPARE_FINAL)).odb \
+	    $(PNR) $(FLOW_DIR)/checks/check_floorplan.tcl > $(SPARE_BUILD)/final/check_floorplan_no_list.log 2>&1; \
+	    grep '^FAIL scan_chains' $(SPARE_BUILD)/final/check_floorplan_no_list.log && \
+	    grep -q '^CHECK FAILED' $(SPARE_BUILD)/final/check_floorplan_no_list.log
 
 # Sign-off of the spares: four-state reset on the ECO netlist, the sign-off run, the own checks
 spare-signoff: $(SPARE_FINAL).odb $(SPARE_FINAL).gds spare-views

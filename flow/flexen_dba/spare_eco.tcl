@@ -665,3 +665,10 @@ puts "Spare: [llength $islands] islands, [llength $spares] cells, [llength $tie_
 global_connect
 check_placement
 save_stage
+
+# Timing with the routed wires extracted, as a first look before sign-off
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_scenes
