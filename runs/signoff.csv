@@ -31,3 +31,19 @@ flexen_dba_nsr,setup_slack_ns,0.020527
 flexen_dba_nsr,synth_cells,53898
 flexen_dba_nsr,timed_endpoints,58520
 flexen_dba_nsr,wire_length_um,574284
+flexen_dba_spare,bench_flood_map_cycles,3993
+flexen_dba_spare,bench_map_cycles,3028
+flexen_dba_spare,bench_report_stall_cycles,0
+flexen_dba_spare,cell_area_um2,9539.17
+flexen_dba_spare,core_area_um2,41637.2
+flexen_dba_spare,die_area_um2,42515.3
+flexen_dba_spare,excepted_endpoints,70
+flexen_dba_spare,exceptions,14
+flexen_dba_spare,hold_slack_ns,0.006714
+flexen_dba_spare,max_delays_ns,22.727
+flexen_dba_spare,period_ns,0.909
+flexen_dba_spare,power_mw,229.533
+flexen_dba_spare,setup_slack_ns,0.020528
+flexen_dba_spare,synth_cells,53898
+flexen_dba_spare,timed_endpoints,58520
+flexen_dba_spare,wire_length_um,574980
