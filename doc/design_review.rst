@@ -151,6 +151,27 @@ argument (tb/flexen_dba_tb.sv). The status of each covering test is in the READM
      - high
      - The asynchronous output only gates pins. A synchronously asserted copy drives every other reset.
      - ``resets`` (reset in each cycle of an AXI command)
+   * - S7
+     - From random start values with ``axi_rst_n`` low from time zero, the bench saw ``s_axi_wready`` and
+       ``s_axi_arready`` high at 0.455 ns. The pin never fell, so the simulator kept the AXI reset
+       synchronizer's asynchronously reset stage at its start value until the first ``axi_clk`` edge.
+       On silicon that stage is cleared by the level, and every AXI ready and valid is gated by it.
+     - low (bench)
+     - The bench starts the reset pins high and drops them at 0.1 ns, and turns the design's assertions
+       on two ``axi_clk`` edges after that.
+     - ``make bench-random-start`` (every run from five random start seeds) and
+       ``make bench-random-start-bad`` (the 1.0 drive fails)
+   * - S8
+     - All three resets fall together at power-on and each is released at its minimum length. The AXI
+       side leaves reset before the sensor domain's synchronous reset has cleared its toggle register,
+       takes the toggle's power-on value as a new code, and ``SENSOR_CODE`` reads one code of the held
+       register's power-on value (``registers`` from random start seed 4: 000100ac against 0).
+     - medium
+     - Open, a miss of releases 1.0 to 1.2. The fix, clearing the toggle and the held code with the
+       asynchronous ``sensor_rst_n``, changes the RTL and waits for the next release that changes it.
+       Until then the chip releases ``axi_rst_n`` no earlier than ``sensor_rst_n`` at power-on
+       (doc/integration.rst, Resets), a rule that no bench run has tried yet.
+     - ``make bench-random-start``, where ``4.registers`` is a listed miss
 
 Release 1.1 ECO
 ---------------
@@ -197,3 +218,98 @@ it.
        ECO stage writes its own chain list, which the shift simulation, the scan check and the
        integration notes use.
      - Scan shift simulation through every chain of the ECO's final netlist, with chain 10 at 925 flops
+
+Release 1.2 spare cells
+-----------------------
+
+The plan for release 1.2 (doc/plan.rst, Release 1.2) was reviewed the same way, against the requirements,
+the 1.1 ECO as built and sign-off's rules for ``[frozen]`` and ECOs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - About 88 spare flops with their clock pins on tie cells are unclocked registers to the timer, so
+       the check of constrained endpoints fails in every mode.
+     - high
+     - Each spare flop is clocked now from the nearest ungated ``clk`` leaf net, with D, SI and SE tied.
+       The flops are excepted from the clock tree keep by their prefix.
+     - Sign-off's slack, constrained and clocks checks on the 1.2 database with all 88 spare flops
+       clocked (runs 012 and 013)
+   * - P2
+     - A ``[frozen]`` table that keeps placement, clock tree and logic with no exception counts the
+       616 spares as changes, since logic allows only sizes, buffers and like swaps.
+     - high
+     - Every spare is named ``spare_*`` and excepted with its reason. The goals hold the count: added
+       equal to the written 616, none removed, resized or moved.
+     - Sign-off's frozen and goals checks (runs 012 and 013)
+   * - P3
+     - The own scan check fails on a scan flop that is on no chain with its scan enable tied, and an
+       exemption by name alone would let a spare that a fix has used stay unscanned.
+     - medium
+     - A flop passes as a spare only while it is on the spare list and its output drives nothing.
+     - ``make check-scan`` with the spare list on the 1.2 netlist; ``make check-scan-spare-bad`` (a copy
+       in which one spare's output drives a gate fails); the floorplan check fails without the list
+   * - P4
+     - The lowest drive strengths are the xp cells, which the flow bars for their pin access. At SS
+       NAND2xp33 is about 36 ps slower than NAND2x1 into the same load, more than the block's 20.5 ps
+       of setup slack, and a metal-only fix cannot upsize a spare.
+     - medium
+     - The smallest drive that the flow allows: x1, or x2 where the library has no x1 (AND2, OR2, BUF).
+     - The spare list (views/spare/spare_cells.csv); checks/spare_cells.tcl fails on a barred or
+       non-RVT master
+   * - P5
+     - The router moves neighbours and clock trunks of a routed block to make way (1.1 routed 7 nets and
+       the router changed 8). About 1,100 tie pins in the bank columns would shift clock latencies
+       against a hold slack of 6.7 ps at FF, which the clock tree keep does not see, since it checks
+       cells and sinks, not wires.
+     - high
+     - Every other net's wiring is held while the tie nets and clock branches are routed, the new wiring
+       stays on M1 to M3, and ``[frozen]`` keeps M4 to M7 with their vias. A goal bounds the nets routed
+       again.
+     - Sign-off's frozen check (layers) and the ``nets_rerouted`` goal; slack at every corner and mode
+       within 2 ps of 1.1's (runs 012 and 013)
+
+Findings on release 1.1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The README named release tags that the repository does not hold.
+     - low
+     - Each release is named by its commit alone.
+     - README, doc/release_notes.rst and the run records
+   * - F2
+     - Some random start seeds of the bench failed at 0.455 ns with an AXI ready high in reset, on the
+       1.0 RTL as well, and this was left undiagnosed.
+     - medium
+     - Diagnosed at the signals: the bench's reset drive, not the design (S7). The same sweep found S8.
+     - S7 and S8 above; runs/012-spare-islands.rst
+   * - F3
+     - One final database gave three clock skew figures: 41.3 ps from the own check's placement
+       estimate, 46 ps from an extracted read, and 21.1 ps from sign-off.
+     - medium
+     - The own check reads sign-off's extracted parasitics of the routed database, one corner a
+       session, and compares every sink's latency with sign-off's. Each ECO release is held to the
+       release before it, read the same way, within 1 ps a clock.
+     - ``make checks``, ``nsr-checks`` and ``spare-checks``; ``make check-clocks-bad``
+   * - F4
+     - DRC was judged on 90 of the die's 450 windows.
+     - medium
+     - A review on the 1.2 GDS runs sign-off's drc check under further seeds, each with its own folder,
+       and joins the windows that they checked.
+     - ``make drc-review`` (runs/014-drc-review.rst)

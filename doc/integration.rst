@@ -196,6 +196,12 @@ the synchronizers are bypassed and the pins act directly.
 
 What each reset clears and keeps is specified in doc/interface.rst, section Resets.
 
+At power-on, release ``axi_rst_n`` no earlier than ``sensor_rst_n``. If the AXI side leaves reset while
+the sensor domain is still clearing its toggle register, ``SENSOR_CODE`` reads one code made of the
+held register's power-on value (doc/design_review.rst, S8). The bench found this from a random start;
+the rule itself has not been run in the bench yet. Software that cannot rely on the rule ignores the
+first code counted after power-on.
+
 Power
 -----
 
@@ -299,6 +305,41 @@ tree are those of 1.0, apart from one register added beside the map builder's st
 clock sink), one tie cell removed and one inverter added at the end of chain 10 (runs 010 and 011). Port timing,
 power, IR drop and clock latency are those of 1.0 within the figures' last digit, so the sections above
 hold for both releases. The 1.1 views come from the ECO's own database and must be used with a 1.1 block.
+
+Release 1.2
+-----------
+
+Release 1.2 adds 44 islands of spare cells to the 1.1 layout, so that a later functional fix can be made
+on metal alone (doc/plan.rst, Release 1.2). Function, ports, pins, pin order, outline, placement of every
+1.1 cell, clock tree and the wiring of M4 to M7 are those of 1.1. views/spare/spare_cells.csv lists every
+spare with its cell, island, place (lower-left origin, um) and orientation; ``make spare-views`` rebuilds
+it with the abstract and timing models from the final database. The 1.2 abstract differs from 1.1's only
+in a few M1 to M3 obstructions near the south edge, where spare wiring now lies within 2 um of it.
+
+A metal-only fix on the spares works as follows:
+
+#. The fix changes only the wiring on M1 to M7 and the vias V1 to V6 between them. Cells, their places
+   and fillers (the base layers) and the supply grid on M8 and M9 stay. The fix's own sign-off
+   configuration holds this with a ``[frozen]`` table that keeps ``base_layers`` of 1.2.
+#. A gate is taken from the island nearest the logic that it joins. Its inputs are cut from the
+   island's tie nets, and its output is wired in. The tie cells stay and give the fix its constants.
+#. A spare flop is already clocked by a ``clk`` leaf net. Its D is cut from the tie net, its SE moves
+   to the ``scan_en`` buffer net nearest to it, and it joins the chain of ``clk`` whose flop lies
+   nearest, between that flop and its successor. Every scan flop inverts, so a chain that gains one flop
+   takes a spare inverter of the same island behind it, or drops the end inverter that it has, to keep
+   its count of inversions even. The fix writes a new chain list, which replaces
+   build/flexen_dba_spare/views/scan_chains.txt, and removes the flop from the spare list; the own scan
+   check then treats it as a chain flop, and fails on it if it is not on a chain.
+#. The fix's RTL change is a patch that make applies to a copy, as release 1.1 did. The patched RTL is
+   synthesized as the reference, and the used spare is renamed in the database to the register name
+   that the reference gives it, which changes no mask. Sign-off's equiv check proves the fixed netlist
+   against the reference, and its timing checks time every mode and corner with extracted parasitics.
+   Spares are RVT at the smallest drive, so a long wire gets a spare buffer, and hold into a spare flop
+   gets spare buffers or inverter pairs.
+
+The spares add 616 cells and 88 clocked flops, which change the block's port timing, power, IR drop
+and clock latency within the figures of runs 012 and 013, so the sections above hold for 1.2 as well.
+The 1.2 views come from the spare stage's own database and must be used with a 1.2 block.
 
 What was not checked
 --------------------
