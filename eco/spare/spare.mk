@@ -22,7 +22,7 @@ ifneq ($(BUILD),$(NSR_BUILD))
 include eco/spare/checks.mk
 
 # ECO stage on the released 1.1 database
-SPARE_ECO_INPUTS = $(SPARE_BASE_DB) $(FLOW_TREE_COMMON) $(FLOW_SCRIPTS)/spare_eco.tcl
+SPARE_ECO_INPUTS = $(SPARE_BASE_DB) $(FLOW_TREE_COMMON) $(FLOW_SCRIPTS)/spare_eco.tcl $(FLOW_SCRIPTS)/spare_check.tcl
 
 spare-eco: $(SPARE_ECO).odb
 
@@ -39,6 +39,9 @@ $(SPARE_ECO).odb: $(SPARE_BUILD)/eco/inputs.sha256
 	    || { tail -20 $(SPARE_BUILD)/eco/eco.log; rm -f $@; exit 1; }; \
 	echo "layout stage spare eco: $$(( $$(date +%s) - start )) s"
 	@grep -E '^Spare(:| plan| route)' $(SPARE_BUILD)/eco/eco.log
+	FLOW_STAGE_DIR=$(abspath $(SPARE_BUILD))/eco $(PNR) $(FLOW_SCRIPTS)/spare_check.tcl > $(SPARE_BUILD)/eco/check.log 2>&1 \
+	    || { tail -20 $(SPARE_BUILD)/eco/check.log; rm -f $@; exit 1; }
+	@grep -E '^(Spare check|worst slack)' $(SPARE_BUILD)/eco/check.log
 	@test -s $@
 
 $(SPARE_ECO).v $(SPARE_ECO).def: $(SPARE_ECO).odb ;
@@ -116,7 +119,7 @@ spare-equiv: $(SPARE_ECO).v $(NSR_SRC)/design.json
 
 # Router violations of the ECO stage
 spare-check-route: $(SPARE_ECO).odb
-	tclsh checks/route_clean.tcl $(SPARE_BUILD)/eco/eco.log $(SPARE_BUILD)/eco/check_drc.rpt signoff/pending
+	tclsh checks/route_clean.tcl $(SPARE_BUILD)/eco/check.log $(SPARE_BUILD)/eco/check_drc.rpt signoff/pending
 
 # The rebuilt 1.1 database is the released one
 check-release-1.1: $(NSR_FINAL).gds $(NSR_FINAL).v
