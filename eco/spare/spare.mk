@@ -113,8 +113,9 @@ spare-picture: $(SPARE_FINAL).def
 	FLOW_PICTURE_HIGHLIGHT='spare_*' $(MAKE) picture FLOW_PICTURE_STAGE=final FLOW_PICTURE_STYLE=floorplan \
 	    FLOW_PICTURE_DEF=$(SPARE_FINAL).def FLOW_PICTURE=$(FLOW_ROOT)/doc/$(DESIGN).png
 
-# Proof of the routed netlist against the 1.1 RTL, in a folder apart from the 1.1 proof
-spare-equiv: $(SPARE_ECO).v $(NSR_SRC)/design.json
+# Proof of the routed netlist against the 1.1 RTL, in a folder apart from the 1.1 proof. It follows
+# the 1.1 proof, since both sub-makes check the reference synthesis's stamp.
+spare-equiv: $(SPARE_ECO).v $(NSR_SRC)/design.json | nsr-equiv
 	$(NSR_MAKE) equiv EQUIV_NETLIST=$(abspath $(SPARE_ECO).v) EQUIV_DIR=$(NSR_BUILD)/equiv/$(SPARE)
 
 # Router violations of the ECO stage
