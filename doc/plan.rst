@@ -538,7 +538,10 @@ every other net is made a special net while the new wires are routed and a signa
 The new wires keep to M2 and M3, with pin access on M1, so the wiring of M4 to M7 and their vias stays as
 it was. A spare flop's clock pin is first wired to the nearest flop of its leaf net on a branch net of its
 own, with the leaf net held, and the branch's wires are then merged into the leaf net. The leaf net's tree
-wiring thus stays as it was, and its new wire only reaches the spare.
+wiring thus stays as it was, and its new wire only reaches the spare. The router keeps only the
+technology LEF's 18 nm from a held net's via, where the DRC deck asks 23 to 30 nm between V1 cuts corner
+to corner, so while the branches route, a V1 obstruction 30 nm around the leaf net's via on each target
+pin keeps the branch's own via clear of it.
 
 The sign-off configuration (signoff/flexen_dba_spare.toml) has the same locked limits, a ``[frozen]``
 table against the 1.1 final database that keeps ports, pins, pin order, outline, placement, clock tree,
