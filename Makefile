@@ -68,7 +68,8 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 # detailed routing with its netlist proved against the RTL, and the floorplan and scan targets.
 # Release 1.1 adds its bench, which must fail on the 1.0 RTL, and its ECO stage on the routed 1.0
 # database, proved against the patched RTL. Release 1.2 adds the spare stage on the 1.1 database,
-# its proof against the 1.1 RTL and its frozen table and goals. The bench also runs from random
+# its proof against the 1.1 RTL and its frozen table and goals, whose locked part needs the bench and
+# the placement figures too. The bench also runs from random
 # start values, and must fail there with the reset drive of the 1.0 bench. The bench checks need no
 # layout, so `make -j3 ci` runs them beside the flow.
 .PHONY: ci ci-bench ci-early ci-equiv ci-nsr ci-nsr-layout ci-random-start ci-spare-layout early
@@ -78,7 +79,7 @@ ci-random-start: bench-random-start
 	$(MAKE) bench-random-start-bad
 
 ci-spare-layout: spare-equiv spare-check-route $(SPARE_FINAL).def
-	signoff run $(SPARE_SIGNOFF_CONFIG) --only lock,frozen,goals --out $(SPARE_BUILD)/signoff_frozen
+	signoff run $(SPARE_SIGNOFF_CONFIG) --only lock,design,bench,placement,frozen,goals --out $(SPARE_BUILD)/signoff_frozen
 
 ci-nsr: nsr-bench
 	$(MAKE) nsr-bench-1.0
