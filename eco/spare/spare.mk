@@ -17,7 +17,7 @@ SPARE_LIST ?= $(SPARE_VIEWS)/spare_cells.csv
 ifneq ($(BUILD),$(NSR_BUILD))
 
 .PHONY: spare-eco spare-final spare-gds spare-views spare-list spare-equiv spare-checks spare-check-route \
-    spare-signoff spare-picture check-release-1.1
+    spare-signoff spare-picture check-release-1.1 check-release-1.2
 
 include eco/spare/checks.mk
 
@@ -160,6 +160,10 @@ spare-checks: $(SPARE_FINAL).odb $(SPARE_FINAL).v $(SPARE_LIST) $(NSR_CHAINS)
 	    $(PNR) $(FLOW_DIR)/checks/check_floorplan.tcl > $(SPARE_BUILD)/final/check_floorplan_no_list.log 2>&1; \
 	    grep '^FAIL scan_chains' $(SPARE_BUILD)/final/check_floorplan_no_list.log && \
 	    grep -q '^CHECK FAILED' $(SPARE_BUILD)/final/check_floorplan_no_list.log
+
+# The rebuilt 1.2 database is the released one, for the release that builds on it
+check-release-1.2: $(SPARE_FINAL).gds $(SPARE_FINAL).v
+	sha256sum -c signoff/release-1.2.sha256
 
 # Sign-off of the spares: four-state reset on the ECO netlist, the sign-off run, the own checks
 spare-signoff: $(SPARE_FINAL).odb $(SPARE_FINAL).gds spare-views
