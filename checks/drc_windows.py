@@ -150,6 +150,7 @@ def read_run(argument, problems):
 
 parser = argparse.ArgumentParser(description="Windows that sign-off's drc check covered over several seeds")
 parser.add_argument("--share", type=float, default=95.0, help="least share of the die's windows, percent")
+parser.add_argument("--unchecked", metavar="FILE", help="writes the windows that no run checked, one a line")
 parser.add_argument("runs", nargs="+", metavar="SEED=FOLDER", help="--out folder of a drc run and its seed")
 arguments = parser.parse_args()
 
@@ -189,6 +190,14 @@ if grid:
           f"grid {grid[0]} x {grid[1]} of {grid[2]:.2f} um")
 else:
     print(f"union        windows {len(union)} of {die_windows}")
+if arguments.unchecked and grid:
+    with open(arguments.unchecked, "w") as stream:
+        stream.write("# column row x0_um y0_um x1_um y1_um\n")
+        for row in range(grid[1]):
+            for column in range(grid[0]):
+                if (column, row) not in union:
+                    stream.write(f"{column} {row} {column * grid[2]:.2f} {row * grid[2]:.2f} "
+                                 f"{(column + 1) * grid[2]:.2f} {(row + 1) * grid[2]:.2f}\n")
 if share < arguments.share:
     problems.append(f"{len(union)} of {die_windows} windows checked ({share:.1f}%), below {arguments.share:g}%")
 

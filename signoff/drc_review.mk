@@ -10,7 +10,9 @@ DRC_REVIEW_JOBS ?= 4
 DRC_REVIEW_SHARE ?= 95
 
 DRC_REVIEW_REPORTS = $(DRC_REVIEW_SEEDS:%=$(DRC_REVIEW_OUT)/seed_%/report.json)
-DRC_REVIEW_RUNS = $(foreach seed,$(DRC_REVIEW_SEEDS),$(seed)=$(DRC_REVIEW_OUT)/seed_$(seed))
+# Other drc runs on the same GDS, such as the release run's (NAME=FOLDER)
+DRC_REVIEW_EXTRA ?=
+DRC_REVIEW_RUNS = $(DRC_REVIEW_EXTRA) $(foreach seed,$(DRC_REVIEW_SEEDS),$(seed)=$(DRC_REVIEW_OUT)/seed_$(seed))
 
 .PHONY: drc-review drc-review-bad
 
@@ -22,7 +24,8 @@ $(DRC_REVIEW_OUT)/seed_%/report.json: | $(DRC_REVIEW_CONFIG)
 	@tail -1 $(@D).log
 
 drc-review: $(DRC_REVIEW_REPORTS)
-	python3 checks/drc_windows.py --share $(DRC_REVIEW_SHARE) $(DRC_REVIEW_RUNS) > $(DRC_REVIEW_OUT)/drc_windows.log 2>&1; \
+	python3 checks/drc_windows.py --share $(DRC_REVIEW_SHARE) --unchecked $(DRC_REVIEW_OUT)/unchecked.txt $(DRC_REVIEW_RUNS) \
+	    > $(DRC_REVIEW_OUT)/drc_windows.log 2>&1; \
 	    status=$$?; cat $(DRC_REVIEW_OUT)/drc_windows.log; exit $$status
 
 # Bad sets: the first seed alone at the default share, and the first seed with a run folder that holds
