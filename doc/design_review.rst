@@ -311,5 +311,7 @@ Findings on release 1.1
      - DRC was judged on 90 of the die's 450 windows.
      - medium
      - A review on the 1.2 GDS runs sign-off's drc check under further seeds, each with its own folder,
-       and joins the windows that they checked.
+       and joins the windows that they checked. Its first seed found two V1 corner-spacing faults of
+       the spare stage, fixed before the release run (runs/012-spare-islands.rst). The review has not
+       reached 95% of the windows yet, and goes on.
      - ``make drc-review`` (runs/014-drc-review.rst)

@@ -9,8 +9,9 @@ Hand-off views
 --------------
 
 ``make views`` builds every view of release 1.0 from the final database (after the ECO stage) into
-``build/flexen_dba/views/``, and ``make nsr-views`` those of release 1.1 from the final database of its
-ECO into ``build/flexen_dba_nsr/views/``. The abstracts and timing models of both are also committed, under
+``build/flexen_dba/views/``, ``make nsr-views`` those of release 1.1 from the final database of its
+ECO into ``build/flexen_dba_nsr/views/``, and ``make spare-views`` those of release 1.2 into
+``build/flexen_dba_spare/views/`` (see Release 1.2 below). The abstracts and timing models of both are also committed, under
 views/ and views/nsr/, and sign-off compares the committed files with the rebuilt ones. The two releases
 have the same ports, pins, outline and placement, so their abstracts are equal. Their timing models differ
 by the patch's 0.4 um2 of cell area and by 0.01 ps in some table entries (see Release 1.1 below).
@@ -344,7 +345,9 @@ The 1.2 views come from the spare stage's own database and must be used with a 1
 What was not checked
 --------------------
 
-- DRC ran on 90 of the die's 450 windows of 10 um, as sign-off samples a die of this size.
+- DRC ran on 90 of the die's 450 windows of 10 um in each release run, as sign-off samples a die of this
+  size. For release 1.2 the release run and 11 further seeds together checked 273 windows (60.7%), 239
+  of the 298 that hold standard cells (run 014).
 - DRC and LVS inside the memories and the sensor, which are black boxes.
 - Memory timing, power and IR drop beyond the typical-only views and the specification's power estimates.
 - Dynamic IR drop and electromigration (the kit gives no current limits).

@@ -4,7 +4,7 @@ FLEXEN-DBA release notes
 Release 1.0
 -----------
 
-Release 1.0 is commit 1b1b07d, tagged v1.0, and is the first release of the block. Run 009 built it from a
+Release 1.0 is commit 1b1b07d and is the first release of the block. Run 009 built it from a
 clean clone with an empty ``build/`` and signed it off, with the release bars as well
 (runs/009-release.rst, which also lists the SHA-256 of every file of the release build). Every allocation
 structure carries DBRu 1, and bits 31:16 of the burst profile are reserved, written and read back as
@@ -87,3 +87,60 @@ in SIGNOFF PASS, the 1.1 one also with the release bars.
      - 16, chain 10 of 925 flops with an end inverter
    * - Sign-off verdict of the ECO database
      - SIGNOFF PASS, and SIGNOFF PASS with the release bars
+
+Release 1.2
+-----------
+
+Release 1.2 is commit f85b69a. It adds islands of spare cells to the 1.1 layout, so that a functional fix
+found after tape-out can be made by changing metal and vias alone. Its function, ports, registers and
+timing are those of release 1.1, and software sees no change.
+
+There are 44 islands of 14 cells each, 616 cells in all, about 1% of the block's cells, spread so that
+every placed cell has an island within 30 um. Each island holds two scan flops of the chains' type,
+already clocked from the nearest ``clk`` leaf net, two inverters, two buffers, a NAND2, NOR2, AND2, OR2,
+XOR2 and AO22, and its own TIEHI and TIELO, all at RVT and at the smallest drive that the flow allows. Their
+inputs are tied and their outputs open. doc/plan.rst, section Release 1.2, gives the design, and
+doc/integration.rst says how a fix uses the spares.
+
+How it is made
+~~~~~~~~~~~~~~
+
+Release 1.2 is an ECO on the 1.1 final database, with its own make include (eco/spare/spare.mk), build
+folder and sign-off configuration. make still rebuilds 1.0 and 1.1, and ``make check-release-1.0`` and
+``make check-release-1.1`` show them equal to their release builds. No cell of 1.1 moves, is resized or is
+removed. Fillers give way only where a spare stands. Only the islands' tie nets and the clock leaf nets
+that gain a spare flop are routed again, on M2 and M3 with pin access on M1, while the wiring of every
+other net is held, so the wiring of M4 to M7 and their vias is that of 1.1.
+
+Sign-off
+~~~~~~~~
+
+Run 013 built the three releases from a clean clone of commit f85b69a (runs/013-release-1.2.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.2
+   * - Equivalence with the 1.1 RTL
+     - proved
+   * - Against the 1.1 database (``[frozen]``)
+     - ports, pins, pin order, outline, placement, clock tree, logic and M4 to M7 with their vias kept;
+       616 cells added, none removed, resized or moved, 137 nets routed again
+   * - Setup and hold slack
+     - within 1.03 ps of 1.1's at every corner and mode: +20.5 ps setup at SS, +6.7 ps hold at FF
+   * - Clock skew, power, IR drop
+     - 21.0 ps, 229.5 mW at SS (1.1: 229.4), 2.30% on VDD, as in 1.1 to the figures' last digit
+   * - Scan chains
+     - as in 1.1; the 88 spare flops are on no chain
+   * - Sign-off verdict
+     - SIGNOFF PASS, and SIGNOFF PASS with the release bars
+
+Known issue
+~~~~~~~~~~~
+
+When the three resets fall together at power-on and each is released at its minimum length, the AXI side
+can leave reset before the sensor domain has cleared its toggle register, and ``SENSOR_CODE`` then reads
+one code made of that register's power-on value (doc/design_review.rst, S8). This holds for every release
+so far. The chip should release ``axi_rst_n`` no earlier than ``sensor_rst_n`` at power-on, or software
+should ignore the first code counted after power-on. The fix needs an RTL change.
