@@ -20,7 +20,7 @@ stock blocks break too.
 Seeds and windows
 -----------------
 
-Output of ``checks/drc_windows.py``, run as ``make drc-review`` runs it, on the release run and seeds 1 to 11::
+Output of ``checks/drc_windows.py``, run as ``make drc-review`` runs it, on the release run and seeds 1 to 17::
 
     seed release windows   90 new   90  drc pass  violations 0  stock markers 86869
     seed 1       windows   90 new   55  drc pass  violations 0  stock markers 87421
@@ -34,20 +34,29 @@ Output of ``checks/drc_windows.py``, run as ``make drc-review`` runs it, on the 
     seed 9       windows   90 new    4  drc pass  violations 0  stock markers 86825
     seed 10      windows   90 new    8  drc pass  violations 0  stock markers 83633
     seed 11      windows   90 new    4  drc pass  violations 0  stock markers 85430
-    union        windows 273 of 450 (60.7%), grid 30 x 15 of 9.72 um
-      273 of 450 windows checked (60.7%), below 95%
-    FAIL drc_windows 1 problem over 12 runs
+    seed 12      windows   90 new    4  drc pass  violations 0  stock markers 86881
+    seed 13      windows   90 new    6  drc pass  violations 0  stock markers 85378
+    seed 14      windows   90 new    7  drc pass  violations 0  stock markers 85822
+    seed 15      windows   90 new    5  drc pass  violations 0  stock markers 85921
+    seed 16      windows   90 new    8  drc pass  violations 0  stock markers 84174
+    seed 17      windows   90 new    4  drc pass  violations 0  stock markers 86764
+    union        windows 307 of 450 (68.2%), grid 30 x 15 of 9.72 um
+      307 of 450 windows checked (68.2%), below 95%
+    FAIL drc_windows 1 problem over 18 runs
 
 Of the windows that no run has checked yet, by the count of standard cells that the 1.2 DEF places in
 them (a count made for this record, not a check of the project):
 
-- 118 windows with no cells, 50 with 1 to 49 cells, 9 with 50 to 199, none with more;
-- of the 298 windows that hold standard cells, 239 (80.2%) have been checked;
-- of the 65 windows that hold spare cells, 54 have been checked.
+- 104 windows with no cells, 34 with 1 to 49 cells, 5 with 50 to 199, none with more;
+- of the 298 windows that hold standard cells, 259 (86.9%) have been checked;
+- of the 65 windows that hold spare cells, 61 have been checked.
+
+Seeds 18 to 20 were started and stopped unfinished when the session's time for runs ended; their
+folders hold no report and count for nothing.
 
 The draw favours windows full of cells. The windows with no cells lie over the memories and the sensor,
 which DRC takes as black boxes, so the deck sees only the wiring and straps that cross them there; a seed
-draws three of them. At about ten new windows a seed and falling, 95% of the die needs on the order of a
+draws three of them. At four to eight new windows a seed and falling, 95% of the die needs on the order of a
 hundred more seeds, about 30 hours at four cores.
 
 Open

@@ -70,7 +70,7 @@ the IR drop) are estimates.
 | cells | planned about 54,000 (first estimate 80,000, corrected by trial synthesis), at most 108,000 | 53,898 in the 1.1 reference synthesis, 62,287 placed | run 013 |
 | die area | 42,514 to 42,516 um2 | 42,515 um2 | run 013 |
 | power at the workload | | 229.5 mW at SS, 232.5 mW at TT (run 007), mostly memory estimates | run 013, sign-off power |
-| DRC, LVS, routing | clean | pass; DRC on sign-off's 90 of 450 windows, and on 273 of them (60.7%) over the release run and 11 further seeds | runs 013 and 014 |
+| DRC, LVS, routing | clean | pass; DRC on sign-off's 90 of 450 windows, and on 307 of them (68.2%) over the release run and 17 further seeds | runs 013 and 014 |
 | hand-off views against the committed ones | equal | equal within the check's tolerance, for 1.0, 1.1 and 1.2 | run 013, sign-off rebuilt |
 
 The testbench's twelve runs (`workload`, `flood`, `exact`, `overhead`, `forward`, `wrap`, `overload`,
@@ -90,8 +90,8 @@ and the project's own checks (scan shift, four-state reset, floorplan and pin or
 drop, clock skew on extracted parasitics, routed cleanliness, spare reach and contents) on the final
 databases. signoff/pending is empty.
 
-Open: none of the targets. DRC has seen 273 of the die's 450 windows (60.7%, and 239 of the 298 that
-hold standard cells) over the release run and 11 further seeds (run 014); the review continues towards
+Open: none of the targets. DRC has seen 307 of the die's 450 windows (68.2%, and 259 of the 298 that
+hold standard cells) over the release run and 17 further seeds (run 014); the review continues towards
 95%, which needs on the order of a hundred more seeds. Its first seed found two V1 spacing faults of the
 first spare layout, fixed before the release run. From a random start seed, the `registers` run reads one
 power-on code in `SENSOR_CODE` when all resets are released at their minimum lengths (doc/design_review.rst, S8), a fault of the RTL of every
@@ -125,7 +125,7 @@ Open at release 1.2:
 
 - signoff/pending is empty: no target is missed and no check is waived.
 - DRC ran on sign-off's 90 of the die's 450 windows in the release run; the review under further seeds
-  (run 014) has seen 273 of them (60.7%), short of the 95% it aims at. The memories and the sensor have no layout in the
+  (run 014) has seen 307 of them (68.2%), short of the 95% it aims at. The memories and the sensor have no layout in the
   kit, so DRC and LVS take them as their LEF pins.
 - S8: a power-on code in `SENSOR_CODE` when the AXI side leaves reset before the sensor domain has cleared
   its toggle register; a listed miss of the random-start bench, with the integration rule of releasing
