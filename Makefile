@@ -77,6 +77,7 @@ ci: ci-bench ci-early ci-equiv check-floorplan check-route ci-nsr ci-nsr-layout 
 
 ci-random-start: bench-random-start
 	$(MAKE) bench-random-start-bad
+	$(MAKE) bench-random-start-rule
 
 ci-spare-layout: spare-equiv spare-check-route $(SPARE_FINAL).def
 	signoff run $(SPARE_SIGNOFF_CONFIG) --only lock,design,bench,placement,frozen,goals --out $(SPARE_BUILD)/signoff_frozen

@@ -170,8 +170,10 @@ argument (tb/flexen_dba_tb.sv). The status of each covering test is in the READM
      - Open, a miss of releases 1.0 to 1.2. The fix, clearing the toggle and the held code with the
        asynchronous ``sensor_rst_n``, changes the RTL and waits for the next release that changes it.
        Until then the chip releases ``axi_rst_n`` no earlier than ``sensor_rst_n`` at power-on
-       (doc/integration.rst, Resets), a rule that no bench run has tried yet.
-     - ``make bench-random-start``, where ``4.registers`` is a listed miss
+       (doc/integration.rst, Resets). With that rule every run of the bench passes from random start
+       seeds 1 to 5, seed 4's ``registers`` run among them (run 015).
+     - ``make bench-random-start``, where ``4.registers`` is a listed miss; ``make
+       bench-random-start-rule`` for the rule
 
 Release 1.1 ECO
 ---------------

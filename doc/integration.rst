@@ -199,8 +199,9 @@ What each reset clears and keeps is specified in doc/interface.rst, section Rese
 
 At power-on, release ``axi_rst_n`` no earlier than ``sensor_rst_n``. If the AXI side leaves reset while
 the sensor domain is still clearing its toggle register, ``SENSOR_CODE`` reads one code made of the
-held register's power-on value (doc/design_review.rst, S8). The bench found this from a random start;
-the rule itself has not been run in the bench yet. Software that cannot rely on the rule ignores the
+held register's power-on value (doc/design_review.rst, S8). The bench found this from a random start.
+With the rule, every bench run passes from the same random starts, the one that showed the fault among
+them (``make bench-random-start-rule``, run 015). Software that cannot rely on the rule ignores the
 first code counted after power-on.
 
 Power

@@ -95,7 +95,8 @@ hold standard cells) over the release run and 17 further seeds (run 014); the re
 95%, which needs on the order of a hundred more seeds. Its first seed found two V1 spacing faults of the
 first spare layout, fixed before the release run. From a random start seed, the `registers` run reads one
 power-on code in `SENSOR_CODE` when all resets are released at their minimum lengths (doc/design_review.rst, S8), a fault of the RTL of every
-release so far, listed as a miss, with an integration rule until an RTL release fixes it. Three mutants
+release so far, listed as a miss, with an integration rule, under which every random-start run passes
+(run 015), until an RTL release fixes it. Three mutants
 survive that no bench run can show (7, 21 and 28, runs/007), and one in the control set (96) on which a
 formal check outside sign-off passed (runs/008); the patched RTL has the same four. The IR drop at SS
 leaves the chip 0.20% of the supply on VDD up to the block's M9 pins (doc/integration.rst, section Power),
@@ -129,7 +130,8 @@ Open at release 1.2:
   kit, so DRC and LVS take them as their LEF pins.
 - S8: a power-on code in `SENSOR_CODE` when the AXI side leaves reset before the sensor domain has cleared
   its toggle register; a listed miss of the random-start bench, with the integration rule of releasing
-  `axi_rst_n` no earlier than `sensor_rst_n` (not yet run in the bench).
+  `axi_rst_n` no earlier than `sensor_rst_n`, under which all 60 random-start runs pass
+  (`make bench-random-start-rule`, run 015).
 - Surviving mutants: 7, 21 and 28 of the whole set, which no bench run can show (runs/007-clean-rebuild.rst),
   and 96 of the control set, on which a formal check outside sign-off passed (runs/008-bench-collisions.rst).
 - Estimates: memory timing (typical-only views with a 10% derate), memory and sensor power (216.0 of
