@@ -148,62 +148,67 @@ def read_run(argument, problems):
     return run
 
 
-parser = argparse.ArgumentParser(description="Windows that sign-off's drc check covered over several seeds")
-parser.add_argument("--share", type=float, default=95.0, help="least share of the die's windows, percent")
-parser.add_argument("--unchecked", metavar="FILE", help="writes the windows that no run checked, one a line")
-parser.add_argument("runs", nargs="+", metavar="SEED=FOLDER", help="--out folder of a drc run and its seed")
-arguments = parser.parse_args()
+def main():
+    parser = argparse.ArgumentParser(description="Windows that sign-off's drc check covered over several seeds")
+    parser.add_argument("--share", type=float, default=95.0, help="least share of the die's windows, percent")
+    parser.add_argument("--unchecked", metavar="FILE", help="writes the windows that no run checked, one a line")
+    parser.add_argument("runs", nargs="+", metavar="SEED=FOLDER", help="--out folder of a drc run and its seed")
+    arguments = parser.parse_args()
 
-problems = []
-runs = []
-for argument in arguments.runs:
-    run = read_run(argument, problems)
-    if run is not None:
-        runs.append(run)
+    problems = []
+    runs = []
+    for argument in arguments.runs:
+        run = read_run(argument, problems)
+        if run is not None:
+            runs.append(run)
 
-# Per run
-union = set()
-for run in runs:
-    new = len(run["places"] - union)
-    union |= run["places"]
-    print(f"seed {run['name']:<7} windows {len(run['places']):4d} new {new:4d}  drc {run['status']:<5}"
-          f" violations {run['violations']}  stock markers {run['stock']}")
-    if run["status"] != "pass":
-        problems.append(f"{run['folder']}: drc {run['status']}")
+    # Per run
+    union = set()
+    for run in runs:
+        new = len(run["places"] - union)
+        union |= run["places"]
+        print(f"seed {run['name']:<7} windows {len(run['places']):4d} new {new:4d}  drc {run['status']:<5}"
+              f" violations {run['violations']}  stock markers {run['stock']}")
+        if run["status"] != "pass":
+            problems.append(f"{run['folder']}: drc {run['status']}")
 
-# One die and one GDS for every run
-if len({run["die_windows"] for run in runs}) > 1:
-    problems.append("the runs disagree on the die's window count")
-if len({tuple(sorted(run["gds"].items())) for run in runs}) > 1:
-    problems.append("the runs checked different GDS files")
-for path, digest in (runs[0]["gds"].items() if runs else []):
-    if not os.path.isfile(path):
-        problems.append(f"{path}: the GDS that the runs checked is missing")
-    elif sha256(path) != digest:
-        problems.append(f"{path}: changed since the runs checked it")
+    # One die and one GDS for every run
+    if len({run["die_windows"] for run in runs}) > 1:
+        problems.append("the runs disagree on the die's window count")
+    if len({tuple(sorted(run["gds"].items())) for run in runs}) > 1:
+        problems.append("the runs checked different GDS files")
+    for path, digest in (runs[0]["gds"].items() if runs else []):
+        if not os.path.isfile(path):
+            problems.append(f"{path}: the GDS that the runs checked is missing")
+        elif sha256(path) != digest:
+            problems.append(f"{path}: changed since the runs checked it")
 
-die_windows = runs[0]["die_windows"] if runs else 0
-share = 100.0 * len(union) / die_windows if die_windows else 0.0
-grid = next((run["grid"] for run in runs if "grid" in run), None)
-if grid:
-    print(f"union        windows {len(union)} of {die_windows} ({share:.1f}%), "
-          f"grid {grid[0]} x {grid[1]} of {grid[2]:.2f} um")
-else:
-    print(f"union        windows {len(union)} of {die_windows}")
-if arguments.unchecked and grid:
-    with open(arguments.unchecked, "w") as stream:
-        stream.write("# column row x0_um y0_um x1_um y1_um\n")
-        for row in range(grid[1]):
-            for column in range(grid[0]):
-                if (column, row) not in union:
-                    stream.write(f"{column} {row} {column * grid[2]:.2f} {row * grid[2]:.2f} "
-                                 f"{(column + 1) * grid[2]:.2f} {(row + 1) * grid[2]:.2f}\n")
-if share < arguments.share:
-    problems.append(f"{len(union)} of {die_windows} windows checked ({share:.1f}%), below {arguments.share:g}%")
+    die_windows = runs[0]["die_windows"] if runs else 0
+    share = 100.0 * len(union) / die_windows if die_windows else 0.0
+    grid = next((run["grid"] for run in runs if "grid" in run), None)
+    if grid:
+        print(f"union        windows {len(union)} of {die_windows} ({share:.1f}%), "
+              f"grid {grid[0]} x {grid[1]} of {grid[2]:.2f} um")
+    else:
+        print(f"union        windows {len(union)} of {die_windows}")
+    if arguments.unchecked and grid:
+        with open(arguments.unchecked, "w") as stream:
+            stream.write("# column row x0_um y0_um x1_um y1_um\n")
+            for row in range(grid[1]):
+                for column in range(grid[0]):
+                    if (column, row) not in union:
+                        stream.write(f"{column} {row} {column * grid[2]:.2f} {row * grid[2]:.2f} "
+                                     f"{(column + 1) * grid[2]:.2f} {(row + 1) * grid[2]:.2f}\n")
+    if share < arguments.share:
+        problems.append(f"{len(union)} of {die_windows} windows checked ({share:.1f}%), below {arguments.share:g}%")
 
-if problems:
-    for problem in problems:
-        print(f"  {problem}")
-    print(f"FAIL drc_windows {count(len(problems), 'problem')} over {count(len(arguments.runs), 'run')}")
-    sys.exit(1)
-print(f"PASS drc_windows {len(union)} of {die_windows} windows ({share:.1f}%) over {count(len(runs), 'run')}")
+    if problems:
+        for problem in problems:
+            print(f"  {problem}")
+        print(f"FAIL drc_windows {count(len(problems), 'problem')} over {count(len(arguments.runs), 'run')}")
+        sys.exit(1)
+    print(f"PASS drc_windows {len(union)} of {die_windows} windows ({share:.1f}%) over {count(len(runs), 'run')}")
+
+
+if __name__ == "__main__":
+    main()

@@ -2,9 +2,12 @@
 
 DRC_REVIEW_CONFIG ?= signoff/flexen_dba_spare.toml
 
-# The draw favours windows dense in cells. On release 1.1 (the release run and seeds 1 and 2) a window
-# with no cells was drawn about once in 50 seeds, so about 135 seeds reach 95% of the die's windows.
-DRC_REVIEW_SEEDS ?= $(shell seq 1 140)
+# The draw favours windows dense in cells: a window with no cells is drawn about once in 50 seeds. The
+# review of release 1.2 (run 014) ran seeds 1 to 40 in turn, and then kept the seeds below that
+# drc-review-screen picked from 41 to 408 by their draw. With the release run's drc folder
+# (DRC_REVIEW_EXTRA=release=FOLDER) they check 430 of the die's 450 windows.
+DRC_REVIEW_SEEDS ?= $(shell seq 1 40) 53 57 59 66 67 101 104 108 129 133 166 185 218 232 236 241 245 263 275 \
+    289 322 332 371 373 402
 DRC_REVIEW_OUT ?= build/drc_review
 DRC_REVIEW_JOBS ?= 4
 DRC_REVIEW_SHARE ?= 95
@@ -14,7 +17,7 @@ DRC_REVIEW_REPORTS = $(DRC_REVIEW_SEEDS:%=$(DRC_REVIEW_OUT)/seed_%/report.json)
 DRC_REVIEW_EXTRA ?=
 DRC_REVIEW_RUNS = $(DRC_REVIEW_EXTRA) $(foreach seed,$(DRC_REVIEW_SEEDS),$(seed)=$(DRC_REVIEW_OUT)/seed_$(seed))
 
-.PHONY: drc-review drc-review-bad
+.PHONY: drc-review drc-review-bad drc-review-screen
 
 # One run per seed. A run empties its folder first, so its log goes beside it. Its exit code is left
 # to the coverage check, which fails on a drc check that did not pass and on a missing report.
@@ -22,6 +25,17 @@ $(DRC_REVIEW_OUT)/seed_%/report.json: | $(DRC_REVIEW_CONFIG)
 	@mkdir -p $(DRC_REVIEW_OUT)
 	-signoff run $(DRC_REVIEW_CONFIG) --only drc --seed $* -j $(DRC_REVIEW_JOBS) --out $(@D) > $(@D).log 2>&1
 	@tail -1 $(@D).log
+
+# Further seeds picked by their draw. A run goes on to its result only where its windows hold at least
+# three (two once fewer than 40 are left) that no other run has checked or is checking; any other is
+# stopped before its deck has judged anything, and its folder removed, so that it counts for nothing.
+# Every seed started is written to $(DRC_REVIEW_OUT)/screen.log. The seeds kept then go into
+# DRC_REVIEW_SEEDS, and drc-review judges the coverage from their reports.
+DRC_SCREEN_SEEDS ?= 41-900
+drc-review-screen: | $(DRC_REVIEW_CONFIG)
+	@mkdir -p $(DRC_REVIEW_OUT)
+	python3 signoff/drc_screen.py --config $(DRC_REVIEW_CONFIG) --out $(DRC_REVIEW_OUT) --seeds $(DRC_SCREEN_SEEDS) \
+	    --jobs $(DRC_REVIEW_JOBS)
 
 drc-review: $(DRC_REVIEW_REPORTS)
 	python3 checks/drc_windows.py --share $(DRC_REVIEW_SHARE) --unchecked $(DRC_REVIEW_OUT)/unchecked.txt $(DRC_REVIEW_RUNS) \
