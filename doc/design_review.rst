@@ -314,6 +314,6 @@ Findings on release 1.1
      - medium
      - A review on the 1.2 GDS runs sign-off's drc check under further seeds, each with its own folder,
        and joins the windows that they checked. Its first seed found two V1 corner-spacing faults of
-       the spare stage, fixed before the release run (runs/012-spare-islands.rst). The review has not
-       reached 95% of the windows yet, and goes on.
+       the spare stage, fixed before the release run (runs/012-spare-islands.rst). With seeds picked by
+       their draw, 65 seeds and the release run checked 430 of the 450 windows (95.6%), all passing.
      - ``make drc-review`` (runs/014-drc-review.rst)

@@ -13,5 +13,5 @@ run,date,state,stage_reached,wns_ps,tns_ps,worst_hold_ps,global_route_overflow,r
 011-release-1.1,2026-12-24,clean clone of 76b180c (release 1.1),make signoff (1.0 and ECO) and --release on the ECO,20.5,0,6.7,0,0,61671,9464,64.4,1883,21.1,whole sign-off,SIGNOFF PASS for both configurations and with the release bars; 1.0 GDS and netlist equal to run 009; ECO 2 added 1 removed 0 moved
 012-spare-islands,2026-12-24,spare stage of 8335d30 on the 1.1 database,spare stage and whole sign-off --record,20.5,0,6.7,0,0,62287,9539,64.6,1883,21.0,whole sign-off,SIGNOFF PASS (30 checks); 616 spares in 44 islands; frozen: 0 removed resized moved; 137 nets routed again; M4-M7 unchanged
 013-release-1.2,2026-12-24,clean clone of f85b69a (release 1.2),make signoff (1.0 1.1 1.2) and --release on 1.2,20.5,0,6.7,0,0,62287,9539,64.6,1883,21.0,whole sign-off,SIGNOFF PASS for three configurations and with the release bars; 1.0 and 1.1 GDS and netlist equal to runs 009 and 011; 616 added 0 removed resized moved
-014-drc-review,2026-12-24,drc-only sign-off runs of the 1.2 GDS (run 013) under seeds 1-17,drc review,,,,,0,62287,9539,64.6,,,drc only,307 of 450 windows (68.2%) with the release run; every seed passes; seed 1 on the first layout found two V1 faults fixed before run 013
+014-drc-review,2026-12-24,drc-only sign-off runs of the 1.2 GDS (run 013) under 65 seeds (1-40 and 25 picked by their draw from 41-408),drc review,,,,,0,62287,9539,64.6,,,drc only,430 of 450 windows (95.6%) with the release run; every seed passes; seed 1 on the first layout found two V1 faults fixed before run 013
 015-reset-rule,2026-12-24,bench with +axi_after_sensor on the release 1.2 RTL,bench,,,,,,,,,,,bench only,random-start seeds 1-5: 60 of 60 runs pass with the S8 reset rule; without it 4.registers fails as listed

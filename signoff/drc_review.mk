@@ -28,7 +28,7 @@ $(DRC_REVIEW_OUT)/seed_%/report.json: | $(DRC_REVIEW_CONFIG)
 
 # Further seeds picked by their draw. A run goes on to its result only where its windows hold at least
 # three (two once fewer than 40 are left) that no other run has checked or is checking; any other is
-# stopped before its deck has judged anything, and its folder removed, so that it counts for nothing.
+# stopped seconds later, long before it has a result, and its folder removed, so that it counts for nothing.
 # Every seed started is written to $(DRC_REVIEW_OUT)/screen.log. The seeds kept then go into
 # DRC_REVIEW_SEEDS, and drc-review judges the coverage from their reports.
 DRC_SCREEN_SEEDS ?= 41-900

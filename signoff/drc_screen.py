@@ -4,8 +4,8 @@
 # Each seed's run is started as `make drc-review` starts it. Once the run has written its windows
 # (the deck's first command file follows the last window), the windows are placed on the die's grid as
 # checks/drc_windows.py places them. A run whose draw holds at least --least-new windows that no other
-# run has checked or is checking goes on to its result; any other is stopped before its deck has judged
-# anything, and its folder is removed, so that it counts for nothing. Every seed started is written to
+# run has checked or is checking goes on to its result; any other is stopped seconds later, long before
+# it has a result, and its folder is removed, so that it counts for nothing. Every seed started is written to
 # the screen log with what became of it. The coverage itself is judged by `make drc-review` over the
 # seeds kept, from their reports.
 

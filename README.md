@@ -27,8 +27,10 @@ and `signoff/flexen_dba_spare.toml`, with every own check passing for each.
 release 1.2's from run 013 unless the row names another run. Later commits change only the run records,
 the README, the release notes, the plan's, review's and integration notes' wording, the picture, two CI
 steps (the order of the 1.2 proof, and the checks that the 1.2 goals run takes), the DRC review's list of
-unchecked windows, and the release record of 1.2 for `make check-release-1.2`. `.ci/run` with an empty
-HOME passed on a fresh clone of a802a2c in 35 minutes, beside other runs on the same cores (run 013).
+unchecked windows, its choice of seeds and its seed list (run 014), the release record of 1.2 for `make
+check-release-1.2`, and the bench's option for the S8 reset rule with its CI step (run 015). `.ci/run`
+with an empty HOME passed on a fresh clone of a802a2c in 35 minutes, beside other runs on the same cores
+(run 013).
 
 Release 1.2 adds 616 spare cells in 44 islands to the signed-off 1.1 layout, so that a later functional fix
 can be made on metal alone (doc/plan.rst, section Release 1.2): every placed cell has an island within
@@ -70,7 +72,7 @@ the IR drop) are estimates.
 | cells | planned about 54,000 (first estimate 80,000, corrected by trial synthesis), at most 108,000 | 53,898 in the 1.1 reference synthesis, 62,287 placed | run 013 |
 | die area | 42,514 to 42,516 um2 | 42,515 um2 | run 013 |
 | power at the workload | | 229.5 mW at SS, 232.5 mW at TT (run 007), mostly memory estimates | run 013, sign-off power |
-| DRC, LVS, routing | clean | pass; DRC on sign-off's 90 of 450 windows, and on 307 of them (68.2%) over the release run and 17 further seeds | runs 013 and 014 |
+| DRC, LVS, routing | clean | pass; DRC on sign-off's 90 of 450 windows, and on 430 of them (95.6%) over the release run and 65 further seeds, all passing | runs 013 and 014 |
 | hand-off views against the committed ones | equal | equal within the check's tolerance, for 1.0, 1.1 and 1.2 | run 013, sign-off rebuilt |
 
 The testbench's twelve runs (`workload`, `flood`, `exact`, `overhead`, `forward`, `wrap`, `overload`,
@@ -90,10 +92,9 @@ and the project's own checks (scan shift, four-state reset, floorplan and pin or
 drop, clock skew on extracted parasitics, routed cleanliness, spare reach and contents) on the final
 databases. signoff/pending is empty.
 
-Open: none of the targets. DRC has seen 307 of the die's 450 windows (68.2%, and 259 of the 298 that
-hold standard cells) over the release run and 17 further seeds (run 014); the review continues towards
-95%, which needs on the order of a hundred more seeds. Its first seed found two V1 spacing faults of the
-first spare layout, fixed before the release run. From a random start seed, the `registers` run reads one
+Open: none of the targets. DRC has seen 430 of the die's 450 windows (95.6%; 308 of the 311 that hold
+standard cells) over the release run and 65 further seeds, every one passing (run 014). Its first seed
+found two V1 spacing faults of the first spare layout, fixed before the release run. From a random start seed, the `registers` run reads one
 power-on code in `SENSOR_CODE` when all resets are released at their minimum lengths (doc/design_review.rst, S8), a fault of the RTL of every
 release so far, listed as a miss, with an integration rule, under which every random-start run passes
 (run 015), until an RTL release fixes it. Three mutants
@@ -125,9 +126,9 @@ place, connect, time and power the block, and how a metal-only fix uses the spar
 Open at release 1.2:
 
 - signoff/pending is empty: no target is missed and no check is waived.
-- DRC ran on sign-off's 90 of the die's 450 windows in the release run; the review under further seeds
-  (run 014) has seen 307 of them (68.2%), short of the 95% it aims at. The memories and the sensor have no layout in the
-  kit, so DRC and LVS take them as their LEF pins.
+- DRC ran on sign-off's 90 of the die's 450 windows in the release run; the review under 65 further seeds
+  (run 014) has seen 430 of them (95.6%), all passing. The 20 left hold one cell or none. The memories and
+  the sensor have no layout in the kit, so DRC and LVS take them as their LEF pins.
 - S8: a power-on code in `SENSOR_CODE` when the AXI side leaves reset before the sensor domain has cleared
   its toggle register; a listed miss of the random-start bench, with the integration rule of releasing
   `axi_rst_n` no earlier than `sensor_rst_n`, under which all 60 random-start runs pass
@@ -168,7 +169,9 @@ command, which is the project's sign-off. `build/` holds every result and is nev
 | `make spare-eco`, `spare-final`, `spare-gds`, `spare-views`, `spare-list` | release 1.2: the spare stage on the 1.1 final database, and its final database, GDS, views and spare list (eco/spare/spare.mk) |
 | `make spare-equiv`, `spare-checks`, `spare-picture` | release 1.2: equivalence with the 1.1 RTL, the own checks on the final database (with the checks' bad inputs), and the README picture |
 | `make bench-random-start` | every bench run from five random start seeds, with listed misses (tb/bench.mk) |
-| `make drc-review DRC_REVIEW_SEEDS=...` | sign-off's drc check on release 1.2 under further seeds, and the union of the windows checked (signoff/drc_review.mk) |
+| `make bench-random-start-rule` | the same runs with `axi_rst_n` released after `sensor_rst_n`, the S8 integration rule, with no listed miss |
+| `make drc-review` | sign-off's drc check on release 1.2 under the review's seeds, and the union of the windows checked (signoff/drc_review.mk) |
+| `make drc-review-screen` | further seeds of that check, kept only where their draw holds unchecked windows (signoff/drc_screen.py) |
 | `make doc-picture` | release 1.0's floorplan picture, from its final stage |
 | `make signoff` | the three releases from a clean checkout to GDS and the hand-off views, `make check-release-1.0` and `check-release-1.1`, `signoff run` for each, and the project's own checks on each |
 | `make checks` | scan shift through every chain, SLVT share, clock skew and the sensor pins' IR drop, on release 1.0 |
