@@ -13,7 +13,9 @@ The bench takes ``+axi_after_sensor``: at every reset it then holds ``axi_rst_n`
 at its minimum length (``axi_rst_n`` after 16 ``axi_clk`` cycles, about 29 ns, and ``sensor_rst_n``
 after 4 ``sensor_clk`` cycles, 80 ns), so sign-off's bench and ``make bench-random-start`` are unchanged.
 ``make bench-random-start-rule`` runs every bench run from random start seeds 1 to 5 with the argument
-and no listed miss, and CI runs it after the random-start check and its bad input.
+and no listed miss, and CI runs it after the random-start check and its bad input. ``.ci/run`` with an
+empty HOME passed on a fresh clone of commit 19ec76e in 1,341 s, with this step printing ``0 of 60 runs
+failed, 0 listed as misses``.
 
 Result
 ------

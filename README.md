@@ -30,7 +30,8 @@ steps (the order of the 1.2 proof, and the checks that the 1.2 goals run takes),
 unchecked windows, its choice of seeds and its seed list (run 014), the release record of 1.2 for `make
 check-release-1.2`, and the bench's option for the S8 reset rule with its CI step (run 015). `.ci/run`
 with an empty HOME passed on a fresh clone of a802a2c in 35 minutes, beside other runs on the same cores
-(run 013).
+(run 013), and on a fresh clone of 19ec76e, which holds every CI change since, in 22 minutes (1,341 s),
+beside the DRC review's last runs (run 015).
 
 Release 1.2 adds 616 spare cells in 44 islands to the signed-off 1.1 layout, so that a later functional fix
 can be made on metal alone (doc/plan.rst, section Release 1.2): every placed cell has an island within
