@@ -111,7 +111,7 @@ RESET_BENCH ?= tb/reset_x_tb.sv
 RESET_BENCH_TOP ?= reset_x_tb
 RESET_SEED ?= 1
 RESET_NETLIST ?=
-RESET_DIR = $(BUILD)/reset_sim/$(if $(RESET_NETLIST),$(basename $(notdir $(RESET_NETLIST))),rtl)
+RESET_DIR ?= $(BUILD)/reset_sim/$(if $(RESET_NETLIST),$(basename $(notdir $(RESET_NETLIST))),rtl)
 CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 # Taps, fillers and decaps of a routed netlist have empty models
 PHYSICAL_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
