@@ -167,7 +167,7 @@ check-release-1.2: $(SPARE_FINAL).gds $(SPARE_FINAL).v
 
 # Sign-off of the spares: four-state reset on the ECO netlist, the sign-off run, the own checks
 spare-signoff: $(SPARE_FINAL).odb $(SPARE_FINAL).gds spare-views
-	$(NSR_MAKE) reset-sim RESET_NETLIST=$(abspath $(SPARE_FINAL).v)
+	$(NSR_MAKE) reset-sim RESET_NETLIST=$(abspath $(SPARE_FINAL).v) RESET_DIR=$(SPARE_BUILD)/reset_sim/$(DESIGN)
 	signoff run $(SPARE_SIGNOFF_CONFIG)
 	$(MAKE) spare-checks
 
