@@ -52,6 +52,7 @@ include tb/bench.mk
 include flow/flow.mk
 include eco/nsr/nsr.mk
 include eco/spare/spare.mk
+include eco/sensor_ready/sensor_ready.mk
 include signoff/drc_review.mk
 
 # The layout names the synthesized netlist by its absolute path

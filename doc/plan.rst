@@ -547,3 +547,100 @@ The sign-off configuration (signoff/flexen_dba_spare.toml) has the same locked l
 table against the 1.1 final database that keeps ports, pins, pin order, outline, placement, clock tree,
 logic and the layers M4 to M7 with their vias, with ``spare_*`` excepted, and goals of cells added equal
 to the written count, none removed, resized or moved, and nets routed again at most the written count.
+
+Release 1.3: the sensor code's power-on fix, made on metal alone
+----------------------------------------------------------------
+
+Releases 1.0 to 1.2 carry review case S8 (doc/design_review.rst). The sensor domain clears its code toggle
+with a synchronous reset, so at power-on the AXI side can leave reset while the toggle still holds its
+power-on value. When the sensor domain then clears it, the AXI side takes the change for a new code, and
+``SENSOR_CODE`` reads a count of 1 with the held register's power-on value. Release 1.3 removes the need for a
+reset-order rule on the chip, and is made on the spares of 1.2, so the base layers of 1.2 tape out unchanged.
+What software sees is in doc/interface.rst (Resets and the ``SENSOR_CODE`` register).
+
+The sensor domain's reset synchronizer has a stage, ``u_sensor_reset.stage[1]``, that falls at once with
+``sensor_rst_n`` and rises two sensor clocks after its release. Two spare flops on ``clk`` synchronize it into
+the core domain, and the synchronized level, *ready*, qualifies the AXI side's code arrival. The toggle is
+cleared during the sensor reset, at least two sensor clocks before the stage rises, so *ready* opens only
+after the toggle and its AXI-side copies have settled, and it closes within three ``clk`` cycles of a sensor
+reset, long before the toggle's synchronous clear reaches the AXI side. ``clk`` and ``axi_clk`` share a
+source, so *ready* into the AXI domain is a timed synchronous path.
+
+The spare flops drive QN only, so each holds the complement of the one before it. The first takes the stage's
+QN and holds the sensor domain's reset level, the second holds *ready*, and a spare inverter turns the
+second's QN back into *ready*. Synthesis merged the code arrival (the XOR of the synchronized toggle and its
+delayed copy) with the register's reset into one AO221, ``A1 A2 + B1 B2 + C`` with the reset as ``C``, whose
+output loads the code and the count. A spare AO22 takes that output and *ready* on one side and the reset
+term and its tie-high on the other, so the new load enable is ``(A + B) ready + C``: the reset still clears
+the register whatever *ready* is. The plan's AND2 alone would have held the register out of its reset while
+the sensor domain is in reset. The RTL patch (eco/sensor_ready/spec.patch) describes the same circuit, with
+the synchronizer behind its own wrapper on ``clk``.
+
+The stage (flow/flexen_dba/sensor_ready_eco.tcl) takes the free spares nearest the logic that they join and
+checks its picks against the committed list eco/sensor_ready/used_spares.csv:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Use
+     - Inputs
+   * - ``spare_17_dff_1``
+     - first synchronizer stage, off every chain, 0.8 um from the reset stage
+     - D from the QN of ``u_sensor_reset.stage[1]``; SI and SE stay tied low
+   * - ``spare_17_dff_0``
+     - second stage, holds *ready*; joins chain 5 behind ``u_xbar.result_value[31]``
+     - D from the first stage's QN, SI from the previous flop's QN, SE from that flop's ``scan_en`` branch
+   * - ``spare_18_inv_1``
+     - *ready* from the second stage's QN
+     - A from the second stage's QN
+   * - ``spare_18_ao22``
+     - the qualified load enable, 11.3 um from the AO221
+     - A1 the AO221's output, A2 *ready*, B1 the reset term, B2 stays tied high
+   * - ``spare_08_inv_0``
+     - chain 5's end inverter, 17.7 um from its ``scan_out`` gate
+     - A from the net that fed the gate; the gate takes its output
+
+The second stage inverts, so chain 5 gains one inversion. Chain 5 had no end inverter, so a spare inverter
+becomes its end inverter in front of the ``scan_out`` gate, and the chain list records that, as it records
+only an end inverter. A chain that already had one would bypass it, with its input tied to the nearest
+island's tie-low net. The first stage stays off the chains, as every synchronizer's first stage does. The
+used spares keep their names: sign-off's equivalence matches renamed registers, and a rename would count as
+a cell removed and one added. The spare list of 1.3 leaves them out.
+
+No cell is added, removed, resized or moved, and the fillers stay. The nets whose pins change lose their
+wiring and are routed again on M2 to M7, with every other net made special while they route, as in 1.2. The
+count, written before the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets routed again
+     - Count
+   * - New nets: ``sensor_ready_stage_n``, ``sensor_ready_n``, ``sensor_ready``, ``sensor_code_load`` and
+       ``scan_out_inverter_5_net``
+     - 5
+   * - Nets that gain or lose pins: the reset stage's QN, the AO221's output, its reset term, the previous
+       chain flop's QN, the ``scan_en`` branch, and the net that fed chain 5's ``scan_out`` gate
+     - 6
+   * - Tie nets that lose pins: ``spare_17_lo``, ``spare_18_hi``, ``spare_18_lo`` and ``spare_08_lo``
+     - 4
+   * - Total
+     - 15
+
+The new crossing, from ``sensor_clk`` into ``clk``, has no exception in the block's constraints, which except
+only ``sensor_clk`` to and from ``axi_clk``, and the timer would hold it to a synchronous check between
+clocks 20 ns and 909 ps apart. The block's constraint files stay as they are, since every stage of 1.0 to 1.2
+hashes them, so release 1.3 adds constraints/flexen_dba.sensor_ready.sdc, read after the block's file in
+both modes and written into the 1.3 SDC views. It bounds the crossing to one ``clk`` period with the clock
+latencies ignored and drops its hold check. It is the only path from ``sensor_clk`` into ``clk``, which
+sign-off's crossing check shows.
+
+The ECO has its own make include and build folder (eco/sensor_ready/sensor_ready.mk and bench.mk,
+build/flexen_dba_sensor_ready) and reads the 1.2 final database by its path, after make has rebuilt 1.0 to
+1.2 and shown them equal to their release records. Its sign-off configuration
+(signoff/flexen_dba_sensor_ready.toml) has the same locked limits, the block's constraints and the 1.3 file
+in each mode, the reference synthesis of the patched RTL as ``files.synth``, a ``[frozen]`` table against the
+1.2 final database that keeps ports, pins, pin order, outline, base layers, placement, clock tree and the
+supply layers M8, M9, V7 and V8, and goals of no cell added, removed, resized or moved and at most 15 nets
+routed again.
