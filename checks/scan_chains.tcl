@@ -223,6 +223,14 @@ proc tie_driven {net} {
     return [expr {$cell ne "assign" && [regexp {^TIE(HI|LO)} $::master_of($cell)]}]
 }
 
+proc tied_low {net} {
+    if {![info exists ::driver($net)]} {
+        return 0
+    }
+    set cell [lindex $::driver($net) 0]
+    return [expr {$cell ne "assign" && [regexp {^TIELO} $::master_of($cell)]}]
+}
+
 # A synchronizer's first stage is fed straight from a flop of another asynchronous clock
 proc is_first_stage {name} {
     set source [driving_flop $name]
@@ -281,8 +289,10 @@ foreach chain $chains {
     incr index
 }
 
-# Every scan flop is on a chain with its enable from scan_en, or is a listed spare. A spare is
-# accepted only while its QN drives nothing and its SI and SE are tied.
+# Every scan flop is on a chain with its enable from scan_en, is a listed spare, or is a
+# synchronizer first stage. A spare is accepted only while its QN drives nothing and its SI and SE
+# are tied. A first stage stays off the chains, as every synchronizer's does, and is accepted by
+# its structure alone: both clocks traced to their ports, SI and SE tied low.
 set chained {}
 foreach chain $chains {
     foreach flop [dict get $chain flops] {
@@ -290,6 +300,7 @@ foreach chain $chains {
     }
 }
 set spare_flops 0
+set first_stages 0
 foreach name [lsort [array names master_of]] {
     if {![regexp {^SDF[HL]} $master_of($name)]} {
         continue
@@ -304,6 +315,20 @@ foreach name [lsort [array names master_of]] {
         } elseif {[lindex $source 0] ne "scan_en" || [lindex $source 1] % 2 != 0} {
             lappend faults "$name has its SE from [lindex $source 0] through [lindex $source 1] inverters, not from scan_en"
         }
+        continue
+    }
+    if {![dict exists $spares $name] && [is_first_stage $name]} {
+        set source [driving_flop $name]
+        if {[clock_port $name] eq "" || [clock_port $source] eq ""} {
+            lappend faults "scan flop $name is on no chain, and the clock of it or of $source reaches no port"
+            continue
+        }
+        set loose [lmap pin {SI SE} {expr {[dict exists $pins($name) $pin] && [tied_low [dict get $pins($name) $pin]] ? [continue] : $pin}}]
+        if {[llength $loose] > 0} {
+            lappend faults "synchronizer first stage $name is on no chain with [join $loose { and }] not tied low"
+            continue
+        }
+        incr first_stages
         continue
     }
     if {![dict exists $spares $name]} {
@@ -343,4 +368,4 @@ close $stream
 if {[llength $faults] > 0} {
     fail "[llength $faults] faults: [join [lrange $faults 0 3] {; }]"
 }
-puts "PASS scan_chains 16 chains, $flop_count flops, longest $longest, $sensor_falling falling-edge flops at the head of the sensor chain, no chain ends on a synchronizer first stage, every chained flop enabled from scan_en, $spare_flops spare flops off the chains"
+puts "PASS scan_chains 16 chains, $flop_count flops, longest $longest, $sensor_falling falling-edge flops at the head of the sensor chain, no chain ends on a synchronizer first stage, every chained flop enabled from scan_en, $spare_flops spare flops and $first_stages synchronizer first stages off the chains"

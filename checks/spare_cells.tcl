@@ -23,6 +23,14 @@ set tie_levels {
     nand2 hi and2 hi nor2 lo or2 lo xor2 lo ao22 hi
 }
 set list_header instance,cell,island,x_um,y_um,orientation
+set used_header instance,cell,island,use
+# Kinds that may take each use of a spare put to use
+set use_kinds {
+    first_stage {dff_0 dff_1}
+    chain_flop {dff_0 dff_1}
+    end_inverter {inv_0 inv_1}
+    logic {inv_0 inv_1 buf_0 buf_1 nand2 nor2 and2 or2 xor2 ao22}
+}
 set orientations {R0 R90 R180 R270 MY MX MYR90 MXR90}
 
 proc fail {message} {
@@ -156,6 +164,47 @@ if {[catch {
         fail "the spare list holds no cells"
     }
 
+    # Used spares, from a metal-only change
+    set used {}
+    set used_given [expr {[info exists ::env(SPARE_CHECK_USED)] && $::env(SPARE_CHECK_USED) ne ""}]
+    if {$used_given} {
+        set path $::env(SPARE_CHECK_USED)
+        if {![file isfile $path] || [file size $path] == 0} {
+            fail "cannot read $path"
+        }
+        set stream [open $path]
+        set lines [split [string trimright [read $stream] \n] \n]
+        close $stream
+        set header_seen 0
+        set line_number 0
+        foreach line $lines {
+            incr line_number
+            if {!$header_seen} {
+                if {[string match #* $line]} {
+                    continue
+                }
+                if {$line ne $used_header} {
+                    fail "line $line_number of the used list is not the header $used_header"
+                }
+                set header_seen 1
+                continue
+            }
+            set fields [split $line ,]
+            lassign $fields name master island use
+            if {[llength $fields] != 4 || ![regexp {^spare_[0-9]{2}_\w+$} $name] || ![regexp {^[0-9]{2}$} $island] \
+                || ![dict exists $use_kinds $use]} {
+                fail "unparsed line $line_number of the used list: $line"
+            }
+            if {[dict exists $used $name]} {
+                fault "$name is twice on the used list"
+            }
+            dict set used $name [list $master $island $use]
+        }
+        if {[dict size $used] == 0} {
+            fail "the used list holds no cells"
+        }
+    }
+
     # Spare cells of the database, by island
     set spares {}
     set islands {}
@@ -209,8 +258,26 @@ if {[catch {
 
     # List against database
     dict for {name inst} $spares {
+        if {[dict exists $used $name]} {
+            if {[dict exists $listed $name]} {
+                fault "$name is on the spare list and on the used list"
+            }
+            lassign [dict get $used $name] master island use
+            set actual [[$inst getMaster] getName]
+            if {$actual ne $master || $island ne [string range $name 6 7]} {
+                fault "$name is on the used list as $master of island $island, the database has $actual of island [string range $name 6 7]"
+            }
+            if {[regexp {^spare_[0-9]{2}_(\w+)$} $name -> kind] && $kind ni [dict get $use_kinds $use]} {
+                fault "$name is on the used list as $use, a use that kind $kind cannot take"
+            }
+            continue
+        }
         if {![dict exists $listed $name]} {
-            fault "$name is in the database but not on the list"
+            if {$used_given} {
+                fault "$name is in the database but on neither the spare list nor the used list"
+            } else {
+                fault "$name is in the database but not on the list"
+            }
             continue
         }
         lassign [dict get $listed $name] master island x y orientation
@@ -225,6 +292,11 @@ if {[catch {
     dict for {name -} $listed {
         if {![dict exists $spares $name]} {
             fault "$name is listed but not in the database"
+        }
+    }
+    dict for {name -} $used {
+        if {![dict exists $spares $name]} {
+            fault "$name is on the used list but not in the database"
         }
     }
 
@@ -251,6 +323,32 @@ if {[catch {
             if {$kind in {tiehi tielo}} {
                 continue
             }
+            set tie spare_${island}_[dict get $tie_levels $kind]
+            set name [plain_name $inst]
+
+            # A used spare keeps its clock, and must show its use in its wiring
+            if {[dict exists $used $name]} {
+                set in_use 0
+                foreach term [$inst getITerms] {
+                    set net [$term getNet]
+                    if {[[$term getMTerm] getName] eq "CLK"} {
+                        if {$net eq "NULL"} {
+                            fault "[pin_name $term] is unconnected"
+                        } else {
+                            dict set clock_nets [$net getName] $net
+                        }
+                    } elseif {[$term isOutputSignal] && $net ne "NULL"} {
+                        set in_use 1
+                    } elseif {[$term isInputSignal] && ($net eq "NULL" || [$net getName] ne $tie)} {
+                        set in_use 1
+                    }
+                }
+                if {!$in_use} {
+                    fault "$name is on the used list, but its inputs are tied and its output is open"
+                }
+                continue
+            }
+
             foreach term [$inst getITerms] {
                 set net [$term getNet]
                 set pin [[$term getMTerm] getName]
@@ -268,8 +366,8 @@ if {[catch {
                     dict set clock_nets [$net getName] $net
                 } elseif {$net eq "NULL"} {
                     fault "input [pin_name $term] is unconnected"
-                } elseif {[$net getName] ne "spare_${island}_[dict get $tie_levels $kind]"} {
-                    fault "input [pin_name $term] is on [$net getName], not on spare_${island}_[dict get $tie_levels $kind]"
+                } elseif {[$net getName] ne $tie} {
+                    fault "input [pin_name $term] is on [$net getName], not on $tie"
                 }
             }
         }
@@ -437,6 +535,9 @@ if {[catch {
     set summary [format "%d islands, %d cells, %s, island spread %.2f um, at island %s; %d of %d spare nets routed" \
         [dict size $islands] [dict size $spares] $worst_text [microns $spread_worst] $spread_island \
         $routed_nets [llength $checked_nets]]
+    if {$used_given} {
+        append summary "; [dict size $used] in use"
+    }
 } message]} {
     fail "cannot run: $message"
 }

@@ -46,6 +46,18 @@ proc wire_shapes {net} {
     return $shapes
 }
 
+proc tied_low {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [string match TIELO* [[[$term getInst] getMaster] getName]]
+        }
+    }
+    return 0
+}
+
 # The flop or port behind a net, through cells of one input and through the scan_mode
 # gates at the chain ends
 proc net_source {net} {
@@ -397,6 +409,7 @@ if {[catch {
     set unjustified {}
     set loose_enable 0
     set scanned_first_stages 0
+    set held_first_stages 0
 
     # A scan flop off the chains is a spare only while it is on the spare list and its output
     # drives nothing
@@ -425,14 +438,22 @@ if {[catch {
             }
         }
         if {[regexp {^SDF[HL]x} $master]} {
+            set source [net_source [[$inst findITerm D] getNet]]
+            set first_stage [expr {[llength $source] == 1 && [clock_group [clock_port [[lindex $source 0] findITerm CLK]]] != [clock_group [clock_port [$inst findITerm CLK]]]}]
+
+            # A scan cell used as a synchronizer first stage stays off the chains with SI and SE tied low
+            if {$first_stage && [$inst getName] ni $chained && [tied_low [[$inst findITerm SI] getNet]] && [tied_low [[$inst findITerm SE] getNet]]
+                && [clock_port [[lindex $source 0] findITerm CLK]] ne "" && [clock_port [$inst findITerm CLK]] ne ""} {
+                incr held_first_stages
+                continue
+            }
             if {[$inst getName] ni $chained} {
                 incr unchained
             }
             if {[net_source [[$inst findITerm SE] getNet]] ne {port scan_en}} {
                 incr loose_enable
             }
-            set source [net_source [[$inst findITerm D] getNet]]
-            if {[llength $source] == 1 && [clock_group [clock_port [[lindex $source 0] findITerm CLK]]] != [clock_group [clock_port [$inst findITerm CLK]]]} {
+            if {$first_stage} {
                 incr scanned_first_stages
             }
         } elseif {[is_flop $inst]} {
@@ -453,7 +474,7 @@ if {[catch {
         }
     }
     result scan_chains [expr {[llength $chain_faults] == 0 && $unchained == 0}] \
-        "[llength $expected_clocks] chains, [llength $chained] flops chained, $unchained scan flops left out, $spares spare flops with open outputs [lrange $chain_faults 0 2]"
+        "[llength $expected_clocks] chains, [llength $chained] flops chained, $unchained scan flops left out, $spares spare flops with open outputs, $held_first_stages synchronizer first stages off the chains [lrange $chain_faults 0 2]"
     result plain_flops [expr {[llength $unjustified] == 0}] \
         "$plain_flops flops left plain, [llength $unjustified] of them neither reset synchronizer nor synchronizer first stage [lrange $unjustified 0 2]"
     result scan_enable [expr {$loose_enable == 0}] "$loose_enable scan flops whose SE is not reached from scan_en"
