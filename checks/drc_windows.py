@@ -148,10 +148,30 @@ def read_run(argument, problems):
     return run
 
 
+def read_windows(path, problems):
+    windows = set()
+    try:
+        with open(path) as stream:
+            for line in stream:
+                if line.startswith("#") or not line.strip():
+                    continue
+                match = re.match(r"(\d+) (\d+)( |$)", line)
+                if not match:
+                    problems.append(f"{path}: unparsed line {line.strip()}")
+                    continue
+                windows.add((int(match.group(1)), int(match.group(2))))
+    except OSError as error:
+        problems.append(f"{path}: not read ({error})")
+    if not windows and not problems:
+        problems.append(f"{path}: no window")
+    return windows
+
+
 def main():
     parser = argparse.ArgumentParser(description="Windows that sign-off's drc check covered over several seeds")
     parser.add_argument("--share", type=float, default=95.0, help="least share of the die's windows, percent")
     parser.add_argument("--unchecked", metavar="FILE", help="writes the windows that no run checked, one a line")
+    parser.add_argument("--require", metavar="FILE", help="windows that must all be checked, one 'column row' a line")
     parser.add_argument("runs", nargs="+", metavar="SEED=FOLDER", help="--out folder of a drc run and its seed")
     arguments = parser.parse_args()
 
@@ -199,6 +219,12 @@ def main():
                     if (column, row) not in union:
                         stream.write(f"{column} {row} {column * grid[2]:.2f} {row * grid[2]:.2f} "
                                      f"{(column + 1) * grid[2]:.2f} {(row + 1) * grid[2]:.2f}\n")
+    if arguments.require:
+        required = read_windows(arguments.require, problems)
+        missed = sorted(required - union)
+        print(f"required     windows {len(required)}, checked {len(required) - len(missed)}")
+        for column, row in missed:
+            problems.append(f"required window at column {column}, row {row} was not checked")
     if share < arguments.share:
         problems.append(f"{len(union)} of {die_windows} windows checked ({share:.1f}%), below {arguments.share:g}%")
 

@@ -37,6 +37,8 @@ parser.add_argument("--target", type=float, default=96.0, help="share of the die
 parser.add_argument("--stop-file", default=None, help="no seed is started while this file exists")
 parser.add_argument("--log", default=None, help="screen log (default OUT/screen.log)")
 parser.add_argument("--least-free-gb", type=float, default=20.0, help="free disk below which no seed is started")
+parser.add_argument("--require", default=None, help="only these windows count, one 'column row' a line")
+parser.add_argument("--checked", nargs="*", default=[], help="other finished runs whose windows count as checked")
 parser.add_argument("--adopt", nargs="*", default=[], help="seeds whose runs were started elsewhere and go on")
 arguments = parser.parse_args()
 
@@ -72,12 +74,21 @@ def draw(folder):
 die_windows = None
 checked = set()
 done = [folder for folder in sorted(glob.glob(os.path.join(arguments.out, "*")))
-        if os.path.isdir(folder) and os.path.isfile(os.path.join(folder, "report.json"))]
+        if os.path.isdir(folder) and os.path.isfile(os.path.join(folder, "report.json"))] + arguments.checked
 with concurrent.futures.ProcessPoolExecutor(4) as pool:
     for places in pool.map(draw, done):
         if places:
             checked |= places
-say(f"start: {len(checked)} windows checked by the runs in {arguments.out}")
+# With a list of required windows only those count, and a draw that holds one unchecked is kept
+required = None
+if arguments.require:
+    problems = []
+    required = drc_windows.read_windows(arguments.require, problems)
+    if problems:
+        sys.exit("; ".join(problems))
+    checked &= required
+say(f"start: {len(checked)} windows checked by the runs in {arguments.out}"
+    + (f", of {len(required)} required" if required is not None else ""))
 
 # Runs: seed -> {"folder", "process", "kept"}
 running = {}
@@ -112,6 +123,8 @@ def stop(run):
 
 
 def share():
+    if required is not None:
+        return 100.0 * len(checked) / len(required)
     return 100.0 * len(checked) / 450
 
 
@@ -126,6 +139,8 @@ while True:
                     status = (stream.read().strip().splitlines() or ["empty log"])[-1][:60]
             if not run["kept"]:
                 places = draw(run["folder"]) if os.path.isfile(report) else None
+                if places and required is not None:
+                    places &= required
                 new = len(places - checked) if places else 0
                 if places:
                     checked |= places
@@ -145,9 +160,13 @@ while True:
             continue
         if places is None:
             continue
+        if required is not None:
+            places &= required
         new = len(places - checked)
         left = 450 - len(checked)
         bar = arguments.least_new if left > arguments.late_below else arguments.late_least_new
+        if required is not None:
+            bar = 1
         if run["process"] is None or new >= bar:
             run["kept"] = True
             checked |= places
@@ -160,7 +179,7 @@ while True:
 
     kept = sum(1 for run in running.values() if run["kept"])
     screening = len(running) - kept
-    halt = share() >= arguments.target or (arguments.stop_file and os.path.exists(arguments.stop_file))
+    halt = share() >= (100.0 if required is not None else arguments.target) or (arguments.stop_file and os.path.exists(arguments.stop_file))
     if shutil.disk_usage(arguments.out).free < arguments.least_free_gb * 1e9:
         halt = True
     if not halt and seeds and screening < arguments.screens and kept <= arguments.decks:
