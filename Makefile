@@ -52,6 +52,7 @@ include tb/bench.mk
 include flow/flow.mk
 include eco/nsr/nsr.mk
 include eco/spare/spare.mk
+include eco/sensor_ready/bench.mk
 include eco/sensor_ready/sensor_ready.mk
 include signoff/drc_review.mk
 
@@ -112,6 +113,8 @@ signoff: final gds views
 	$(MAKE) nsr-signoff
 	$(MAKE) check-release-1.1
 	$(MAKE) spare-signoff
+	$(MAKE) check-release-1.2
+	$(MAKE) sensor-ready-signoff
 
 # The rebuilt 1.0 database is the released one: its GDS and netlist have the SHA-256 of the release run
 .PHONY: check-release-1.0

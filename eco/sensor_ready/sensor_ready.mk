@@ -28,7 +28,7 @@ SENSOR_READY_ENV = FLOW_BUILD=$(abspath $(SENSOR_READY_BUILD)) FLOW_SDC=$(abspat
 ifeq ($(filter $(BUILD),$(NSR_BUILD) $(SENSOR_READY_BUILD)),)
 
 .PHONY: sensor-ready-eco sensor-ready-check-route sensor-ready-final sensor-ready-gds sensor-ready-views \
-    sensor-ready-list sensor-ready-picture sensor-ready-checks sensor-ready-signoff check-release-1.3-inputs
+    sensor-ready-list sensor-ready-picture sensor-ready-checks sensor-ready-signoff sensor-ready-base
 
 $(SENSOR_READY_FUNC_SDC): $(FUNC_SDC) $(SENSOR_READY_SDC)
 $(SENSOR_READY_SHIFT_SDC): $(SHIFT_SDC) $(SENSOR_READY_SDC)
@@ -122,6 +122,66 @@ $(SENSOR_READY_VIEWS)/$(DESIGN).v $(SENSOR_READY_VIEWS)/$(DESIGN).gds $(SENSOR_R
 	cp $< $@
 
 sensor-ready-views: $(SENSOR_READY_VIEW_FILES)
+
+# Spare list of 1.3: the spares of 1.2 that are still free
+sensor-ready-list: $(SENSOR_READY_LIST)
+
+$(SENSOR_READY_LIST): $(SENSOR_READY_FINAL).odb $(FLOW_COMMON) $(FLOW_DIR)/spare_list.tcl $(SENSOR_READY_USED)
+	@mkdir -p $(SENSOR_READY_VIEWS)/work
+	FLOW_BUILD=$(abspath $(SENSOR_READY_BUILD)) FLOW_STAGE_DIR=$(abspath $(SENSOR_READY_VIEWS))/work \
+	FLOW_VIEW_DIR=$(abspath $(SENSOR_READY_VIEWS)) FLOW_USED_SPARES=$(abspath $(SENSOR_READY_USED)) \
+	    $(PNR) $(FLOW_DIR)/spare_list.tcl > $(SENSOR_READY_VIEWS)/work/spare_list.log 2>&1 \
+	    || { tail -20 $(SENSOR_READY_VIEWS)/work/spare_list.log; rm -f $@; exit 1; }
+	@test -s $@
+
+include eco/sensor_ready/checks.mk
+
+# Own checks on the ECO's final database
+# The skew check reads each release with its own sign-off run's parasitics, one corner a session,
+# with the 1.2 final database read the same way as its baseline.
+SENSOR_READY_CHECK_DIR = $(SENSOR_READY_BUILD)/checks
+
+sensor-ready-checks: $(SENSOR_READY_FINAL).odb $(SENSOR_READY_FINAL).v $(SENSOR_READY_LIST) $(SENSOR_READY_CHAINS)
+	$(MAKE) check-scan SCAN_DIR=$(SENSOR_READY_CHECK_DIR)/scan_shift SCAN_NETLIST=$(SENSOR_READY_FINAL).v \
+	    SCAN_CHAIN_LIST=$(SENSOR_READY_CHAINS) SCAN_SPARE_LIST=$(SENSOR_READY_LIST)
+	$(MAKE) check-scan-first-stage-bad
+	$(MAKE) check-spares-used
+	$(MAKE) check-spares-used-bad
+	$(MAKE) check-spare-list-used-bad
+	tclsh checks/slvt_share.tcl $(SENSOR_READY_FINAL).def
+	for corner in slow:SS typical:TT fast:FF; do \
+	    $(MAKE) check-clocks CLOCK_CHECK_BUILD=$(SPARE_BUILD) CLOCK_CHECK_SIGNOFF=$(SPARE_SIGNOFF_OUT) \
+	        CLOCK_CHECK_CORNER=$${corner%:*} CLOCK_CHECK_SIGNOFF_CORNER=$${corner#*:} \
+	        CLOCK_CHECK_DIR=$(SENSOR_READY_CHECK_DIR)/skew_1.2_$${corner%:*} CLOCK_CHECK_WORK=$(SENSOR_READY_CHECK_DIR) || exit 1; \
+	    $(MAKE) check-clocks CLOCK_CHECK_BUILD=$(SENSOR_READY_BUILD) CLOCK_CHECK_SIGNOFF=$(SENSOR_READY_SIGNOFF_OUT) \
+	        CLOCK_CHECK_CORNER=$${corner%:*} CLOCK_CHECK_SIGNOFF_CORNER=$${corner#*:} \
+	        CLOCK_CHECK_DIR=$(SENSOR_READY_CHECK_DIR)/skew_$${corner%:*} CLOCK_CHECK_WORK=$(SENSOR_READY_CHECK_DIR) \
+	        CLOCK_CHECK_BASELINE=$(SENSOR_READY_CHECK_DIR)/skew_1.2_$${corner%:*}/clock_skew.txt || exit 1; \
+	done
+	tclsh checks/sensor_ir.tcl $(SENSOR_READY_SIGNOFF_OUT)/ir $(IR_SUPPLY_V)
+	$(MAKE) sensor-ready-check-route
+	FLOW_STAGE_DIR=$(abspath $(SENSOR_READY_CHECK_DIR)) FLOW_CHECK_DB=$(abspath $(SENSOR_READY_FINAL)).odb \
+	FLOW_CHECK_SPARE_LIST=$(abspath $(SENSOR_READY_LIST)) \
+	    $(PNR) $(FLOW_DIR)/checks/check_floorplan.tcl > $(SENSOR_READY_BUILD)/final/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|CHECK)' $(SENSOR_READY_BUILD)/final/check_floorplan.log; \
+	    grep -q '^CHECK PASSED' $(SENSOR_READY_BUILD)/final/check_floorplan.log && test $$status -eq 0
+	@# Without the spare list the floorplan check must fail on the unchained spare flops
+	FLOW_STAGE_DIR=$(abspath $(SENSOR_READY_CHECK_DIR)) FLOW_CHECK_DB=$(abspath $(SENSOR_READY_FINAL)).odb \
+	    $(PNR) $(FLOW_DIR)/checks/check_floorplan.tcl > $(SENSOR_READY_BUILD)/final/check_floorplan_no_list.log 2>&1; \
+	    grep '^FAIL scan_chains' $(SENSOR_READY_BUILD)/final/check_floorplan_no_list.log && \
+	    grep -q '^CHECK FAILED' $(SENSOR_READY_BUILD)/final/check_floorplan_no_list.log
+	$(MAKE) check-floorplan-first-stage-bad
+
+# The rebuilt 1.2 database and netlist are the released ones, for the release that builds on them
+sensor-ready-base: $(SENSOR_READY_BASE_DB)
+	$(MAKE) check-release-1.2
+
+# Sign-off of release 1.3: four-state reset on the ECO netlist, the sign-off run, the own checks
+sensor-ready-signoff: $(SENSOR_READY_FINAL).odb $(SENSOR_READY_FINAL).gds sensor-ready-views
+	$(MAKE) reset-sim RESET_NETLIST=$(abspath $(SENSOR_READY_FINAL).v) \
+	    RESET_DIR=$(SENSOR_READY_BUILD)/reset_sim/$(DESIGN)
+	signoff run $(SENSOR_READY_SIGNOFF_CONFIG)
+	$(MAKE) sensor-ready-checks
 
 # README picture of the fix: the routed layout around the used spares
 sensor-ready-picture: $(SENSOR_READY_FINAL).def

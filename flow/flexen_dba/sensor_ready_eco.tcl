@@ -416,5 +416,39 @@ if {[dict size $cells_before] != [llength [$block getInsts]] || $changes > 0} {
 }
 puts "Sensor ready: [expr {[llength $picked] / 2}] spares used ([join [dict keys $picked] {, }]),\
     [llength $routed_nets] nets routed again, no cell added, removed, resized or moved"
+# Nets routed again and the DRC windows that hold their wiring, on the grid of sign-off's drc check
+# (10 um windows, as many as fit the die in each direction)
+set die [$block getDieArea]
+set columns [expr {int(ceil(double([$die dx]) / [dbu 10.0]))}]
+set rows [expr {int(ceil(double([$die dy]) / [dbu 10.0]))}]
+set pitch_x [expr {double([$die dx]) / $columns}]
+set pitch_y [expr {double([$die dy]) / $rows}]
+set windows {}
+set stream [open $stage_dir/routed_nets.txt w]
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $routed_nets] {
+    puts $stream [$net getName]
+    $walker begin [$net getWire]
+    while {[$walker next $shape]} {
+        set box [$shape getBox]
+        for {set column [expr {int(([$box xMin] - [$die xMin]) / $pitch_x)}]} \
+            {$column <= min($columns - 1, int(([$box xMax] - [$die xMin]) / $pitch_x))} {incr column} {
+            for {set row [expr {int(([$box yMin] - [$die yMin]) / $pitch_y)}]} \
+                {$row <= min($rows - 1, int(([$box yMax] - [$die yMin]) / $pitch_y))} {incr row} {
+                dict set windows "$column $row" 1
+            }
+        }
+    }
+}
+close $stream
+set stream [open $stage_dir/routed_windows.txt w]
+puts $stream "# column row x0_um y0_um x1_um y1_um"
+foreach key [lsort -dictionary [dict keys $windows]] {
+    lassign $key column row
+    puts $stream [format "%d %d %.2f %.2f %.2f %.2f" $column $row [microns [expr {$column * $pitch_x}]] \
+        [microns [expr {$row * $pitch_y}]] [microns [expr {($column + 1) * $pitch_x}]] [microns [expr {($row + 1) * $pitch_y}]]]
+}
+close $stream
+puts "Sensor ready: the nets routed again lie in [dict size $windows] of the die's [expr {$columns * $rows}] DRC windows"
+
 global_connect
 save_stage
