@@ -57,6 +57,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR = $(BUILD)/equiv/$(basename $(notdir $(EQUIV_NETLIST)))
+# The proof's log in EQUIV_DIR, which other includes read by this name
+EQUIV_LOG_NAME = eqcheck.log
 EQUIV_BUDGET ?= 3600
 # Layout may swap cells to any flavour
 EQUIV_LIBS = $(call slow_libs,LVT RVT SLVT) $(MACRO_LIBS_SLOW)
@@ -95,9 +97,9 @@ $(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha $(SYNTH_NETLIST)
 	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "hints: ['in/stages']"; } > $(EQUIV_DIR)/work/job.yaml
-	cd "$$(realpath $(EQUIV_DIR)/work)" && $(EQUIV) --config job.yaml > ../eqcheck.log 2>&1 \
-	    || { tail -5 ../eqcheck.log; exit 1; }
-	@grep Verdict $(EQUIV_DIR)/eqcheck.log
+	cd "$$(realpath $(EQUIV_DIR)/work)" && $(EQUIV) --config job.yaml > ../$(EQUIV_LOG_NAME) 2>&1 \
+	    || { tail -5 ../$(EQUIV_LOG_NAME); exit 1; }
+	@grep Verdict $(EQUIV_DIR)/$(EQUIV_LOG_NAME)
 	touch $@
 
 
