@@ -536,6 +536,16 @@ converts while ``ENABLE`` is high and presents each code with ``valid``. The blo
 it to ``SENSOR_CODE`` through a toggle synchronizer, so a code reaches the register within four
 ``axi_clk`` cycles after three ``sensor_clk`` cycles, and codes closer together than that can be lost.
 
+From release 1.3, ``SENSOR_CODE`` takes a code only while the sensor domain is out of reset, as seen through
+a synchronizer of that domain's reset state into ``clk``. The register then reads code 0 and count 0 from the
+AXI side's reset until the first code that the sensor delivers after the sensor domain has left reset, and
+that code counts once, whatever the order and overlap of the three resets (each held at least its minimum
+length with its clock running). Releases 1.0 to 1.2 count the sensor domain's clearing of its toggle as a
+code when the AXI side has left reset first: ``SENSOR_CODE`` then reads a count of 1 with the held register's
+value, at power-on the register's power-on value (the design review, case S8). Blocks of those releases
+need ``axi_rst_n`` released no earlier than ``sensor_rst_n`` at power-on, and software on them ignores the
+first code counted after a sensor reset alone.
+
 Resets
 ------
 
@@ -564,7 +574,8 @@ clock edge after the pin falls.
    * - ``sensor_rst_n``
      - 4 ``sensor_clk`` cycles (80 ns)
      - sensor interface registers; the sensor's ``enable`` is low until the synchronized ``ENABLE`` returns
-     - ``SENSOR_CODE``; the toggle synchronizer can deliver the held code once more
+     - ``SENSOR_CODE``, code and count (from release 1.3; see below); in releases 1.0 to 1.2 the toggle
+       synchronizer can deliver the held code once more
 
 After ``rst_n`` is released, the block clears the estimate and grant-history memories, which takes 260
 cycles at 8 banks and 520 at 4, with ``rpt_ready`` low and ``STATUS.INIT_DONE`` clear. An AXI command that
@@ -574,5 +585,11 @@ row back after a core reset. A command that the AXI
 side had not seen completed when ``axi_rst_n`` was asserted is not answered. Ports are usable in the first
 cycle after their own synchronizer releases, which is the third rising edge of the domain's clock after the
 pin rises.
+
+From release 1.3, a reset of the sensor domain alone counts no code: ``SENSOR_CODE`` keeps its code and
+count until the first new code after the release, which counts once. A code that the block captured from the
+sensor less than three ``axi_clk`` cycles (5.5 ns) before ``sensor_rst_n`` falls may be lost; a code captured
+earlier always counts. A code is captured at the ``sensor_clk`` edge that samples the sensor's ``valid``.
+An AXI reset alone clears ``SENSOR_CODE`` to 0, as in every release, and the next code counts as the first.
 
 In ``scan_mode`` the reset synchronizers are bypassed, and the reset pins act directly.

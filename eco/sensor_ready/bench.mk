@@ -1,0 +1,163 @@
+# Release 1.3: the specification patch of review case S8, its reference netlist, proof and benches
+
+SENSOR_READY ?= $(DESIGN)_sensor_ready
+SENSOR_READY_DIR = eco/sensor_ready
+SENSOR_READY_BUILD ?= build/$(SENSOR_READY)
+SENSOR_READY_SRC = $(SENSOR_READY_BUILD)/src
+SENSOR_READY_SIGNOFF_CONFIG ?= signoff/$(SENSOR_READY).toml
+
+SENSOR_READY_RTL_LIST = $(SENSOR_READY_SRC)/rtl/files.f
+SENSOR_READY_SYNTH_NETLIST = $(SENSOR_READY_BUILD)/synth/synth.v
+
+# Synthesis reads the block's mission constraints and then the release's own, as one file
+SENSOR_READY_SDC ?= constraints/$(DESIGN).sensor_ready.sdc
+SENSOR_READY_SYNTH_SDC = $(SENSOR_READY_BUILD)/constraints/$(DESIGN).func.sdc
+
+# Sub-makes for the reference netlist, its proof and simulations keep the 1.0 layout folder
+SENSOR_READY_MAKE = $(MAKE) BUILD=$(SENSOR_READY_BUILD) FLOW_BUILD=$(FLOW_BUILD) RTL_LIST=$(SENSOR_READY_RTL_LIST) \
+    FUNC_SDC=$(SENSOR_READY_SYNTH_SDC)
+
+# The sub-makes build in the release's folder and take only the rules of the main build
+ifneq ($(BUILD),$(SENSOR_READY_BUILD))
+
+.PHONY: sensor-ready-src sensor-ready-synth sensor-ready-equiv sensor-ready-equiv-bad sensor-ready-bench \
+    sensor-ready-bench-1.2 sensor-ready-gate-bench sensor-ready-random-start sensor-ready-random-start-1.2 \
+    sensor-ready-reset-sim
+
+# Patched sources: the 1.1 patch, then this one, on a copy of the frozen sources
+SENSOR_READY_SRC_INPUTS = $(NSR_DIR)/spec.patch $(SENSOR_READY_DIR)/spec.patch design.json $(RTL_LIST) $(RTL_FILES) \
+    $(wildcard tb/*.sv)
+
+sensor-ready-src: $(SENSOR_READY_SRC)/design.json
+
+$(SENSOR_READY_SRC)/inputs.sha: FORCE
+	$(call stamp,$(SENSOR_READY_SRC),$(SENSOR_READY_SRC_INPUTS))
+
+$(SENSOR_READY_SRC)/design.json: $(SENSOR_READY_SRC)/inputs.sha
+	rm -rf $(SENSOR_READY_SRC)/rtl $(SENSOR_READY_SRC)/tb $(SENSOR_READY_SRC)/design.json
+	mkdir -p $(SENSOR_READY_SRC)
+	cp -r rtl tb design.json $(SENSOR_READY_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(SENSOR_READY_SRC) < $(NSR_DIR)/spec.patch
+	patch -p1 --no-backup-if-mismatch -d $(SENSOR_READY_SRC) < $(SENSOR_READY_DIR)/spec.patch
+	@if find $(SENSOR_READY_SRC) -name '*.rej' | grep -q .; then echo "a specification patch did not apply"; exit 1; fi
+	sed -i -e 's@^rtl/@$(SENSOR_READY_SRC)/rtl/@' $(SENSOR_READY_RTL_LIST)
+	sed -i -e 's@"rtl/@"$(SENSOR_READY_SRC)/rtl/@' -e 's@"tb/@"$(SENSOR_READY_SRC)/tb/@' $(SENSOR_READY_SRC)/design.json
+
+$(SENSOR_READY_SYNTH_SDC): $(FUNC_SDC) $(SENSOR_READY_SDC)
+	@mkdir -p $(@D)
+	cat $^ > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Reference netlist of the patched RTL
+$(SENSOR_READY_SYNTH_NETLIST): $(SENSOR_READY_SRC)/design.json $(SENSOR_READY_SYNTH_SDC) FORCE
+	$(SENSOR_READY_MAKE) synth
+
+sensor-ready-synth: $(SENSOR_READY_SYNTH_NETLIST)
+
+# Proof of a netlist against the patched RTL, by default the netlist of the layout's ECO stage.
+# The used spare flops keep their names there, so u_sensor_ready_sync.stage[0] and stage[1] are
+# spare_17_dff_1 and spare_17_dff_0. The proof pairs registers by their function, not their names.
+# Every other register of the layout comes from the 1.0 and 1.1 syntheses, so the proof is guided by
+# the 1.1 synthesis records; with those of the patched RTL's own synthesis it paired too few registers
+# and gave no answer within its budget.
+SENSOR_READY_EQUIV_NETLIST ?= $(SENSOR_READY_BUILD)/eco/$(DESIGN).v
+SENSOR_READY_EQUIV_HINTS = $(abspath $(NSR_BUILD))/synth/stages
+
+sensor-ready-equiv: $(SENSOR_READY_EQUIV_NETLIST) $(SENSOR_READY_SYNTH_NETLIST) $(NSR_SYNTH_NETLIST)
+	$(SENSOR_READY_MAKE) equiv EQUIV_NETLIST=$(abspath $(SENSOR_READY_EQUIV_NETLIST)) EQUIV_HINTS=$(SENSOR_READY_EQUIV_HINTS)
+
+# Bad input: the 1.1 reference netlist, which lacks the fix, must not prove
+SENSOR_READY_EQUIV_BAD_DIR = $(SENSOR_READY_BUILD)/equiv/bad
+
+sensor-ready-equiv-bad: $(NSR_SYNTH_NETLIST) $(SENSOR_READY_SYNTH_NETLIST)
+	rm -rf $(SENSOR_READY_EQUIV_BAD_DIR)
+	-$(SENSOR_READY_MAKE) equiv EQUIV_NETLIST=$(abspath $(NSR_SYNTH_NETLIST)) EQUIV_DIR=$(SENSOR_READY_EQUIV_BAD_DIR) \
+	    EQUIV_HINTS=$(SENSOR_READY_EQUIV_HINTS) \
+	    > $(SENSOR_READY_BUILD)/equiv/bad.log 2>&1
+	test ! -e $(SENSOR_READY_EQUIV_BAD_DIR)/equiv.pass
+	grep -h Verdict $(SENSOR_READY_EQUIV_BAD_DIR)/$(EQUIV_LOG_NAME)
+
+# The patched bench on the patched RTL, sign-off's design and bench checks
+sensor-ready-bench: $(SENSOR_READY_SRC)/design.json
+	signoff run $(SENSOR_READY_SIGNOFF_CONFIG) --only lock,design,bench --out $(SENSOR_READY_BUILD)/signoff_bench
+
+# The patched bench on the 1.2 RTL, which is 1.1's, must fail its resets run (review case S8)
+SENSOR_READY_OLD_RTL = $(SENSOR_READY_BUILD)/bench_1.2
+
+sensor-ready-bench-1.2: $(SENSOR_READY_SRC)/design.json $(NSR_SRC)/design.json
+	rm -rf $(SENSOR_READY_OLD_RTL)
+	mkdir -p $(SENSOR_READY_OLD_RTL)
+	sed -e '/sync_cell_inverting/d' -e 's@"$(SENSOR_READY_SRC)/rtl/@"$(NSR_SRC)/rtl/@' $(SENSOR_READY_SRC)/design.json \
+	    > $(SENSOR_READY_OLD_RTL)/design.json
+	sed -e 's@^design = .*@design = "$(SENSOR_READY_OLD_RTL)/design.json"@' $(SENSOR_READY_SIGNOFF_CONFIG) \
+	    > $(SENSOR_READY_OLD_RTL)/$(SENSOR_READY).toml
+	-signoff run $(SENSOR_READY_OLD_RTL)/$(SENSOR_READY).toml --only design,bench --out $(SENSOR_READY_OLD_RTL)/signoff \
+	    > $(SENSOR_READY_OLD_RTL)/bench.log 2>&1
+	tclsh $(NSR_DIR)/bench_fails.tcl $(SENSOR_READY_OLD_RTL)/signoff/report.json resets sensor-ready-bench-1.2 1.3 1.2
+
+# Bench runs from random two-state start values, with no reset order rule and no listed miss
+SENSOR_READY_SEEDS ?= $(shell seq 1 20)
+SENSOR_READY_RANDOM_START = $(SENSOR_READY_MAKE) bench-random-start RANDOM_START_DESIGN=$(SENSOR_READY_SRC)/design.json \
+    RANDOM_START_MISSES= RANDOM_START_PLUSARGS=
+
+sensor-ready-random-start: $(SENSOR_READY_SRC)/design.json
+	$(SENSOR_READY_RANDOM_START) RANDOM_START_SEEDS="$(SENSOR_READY_SEEDS)"
+
+# Bad input: the resets run from random starts on the 1.2 RTL must fail
+SENSOR_READY_RANDOM_START_BAD = $(SENSOR_READY_BUILD)/bench_random_start_1.2
+
+sensor-ready-random-start-1.2: $(SENSOR_READY_SRC)/design.json $(NSR_SRC)/design.json
+	rm -rf $(SENSOR_READY_RANDOM_START_BAD)
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) bench-random-start BUILD=$(SENSOR_READY_BUILD) RTL_LIST=$(NSR_RTL_LIST) \
+	    RANDOM_START_DESIGN=$(SENSOR_READY_SRC)/design.json RANDOM_START_DIR=$(SENSOR_READY_RANDOM_START_BAD) \
+	    RANDOM_START_RUNS=resets RANDOM_START_SEEDS="1 2 3" RANDOM_START_MISSES= RANDOM_START_PLUSARGS= \
+	    > $(SENSOR_READY_RANDOM_START_BAD).log 2>&1
+	grep '^bench from random starts: 3 of 3 runs failed' $(SENSOR_READY_RANDOM_START_BAD).log
+	grep '^FAIL 1.resets: ERROR .*SENSOR_CODE' $(SENSOR_READY_RANDOM_START_BAD)/runs/summary.txt
+
+# Four-state simulation from reset of the patched RTL, and of a netlist when one is named
+SENSOR_READY_RESET_NETLIST ?=
+
+sensor-ready-reset-sim: $(SENSOR_READY_SRC)/design.json
+	$(SENSOR_READY_MAKE) reset-sim $(if $(SENSOR_READY_RESET_NETLIST),RESET_NETLIST=$(abspath $(SENSOR_READY_RESET_NETLIST)))
+
+# One bench run on a netlist with the kit's cell models, from zero, all-ones and random start values.
+# The run sets the sensor's toggle to 1 through the ports (one code), so it needs no access inside
+# the netlist.
+SENSOR_READY_GATE_NETLIST ?= $(SENSOR_READY_SYNTH_NETLIST)
+SENSOR_READY_GATE_RUN ?= resets
+SENSOR_READY_GATE_STARTS ?= 0 1 2
+SENSOR_READY_GATE_DIR = $(SENSOR_READY_BUILD)/gate_bench/$(basename $(notdir $(SENSOR_READY_GATE_NETLIST)))
+SENSOR_READY_GATE_TIMEOUT ?= 1800
+
+sensor-ready-gate-bench: $(SENSOR_READY_GATE_NETLIST) $(SENSOR_READY_SRC)/design.json
+	rm -rf $(SENSOR_READY_GATE_DIR)
+	mkdir -p $(SENSOR_READY_GATE_DIR)/cells
+	for model in $(CELL_MODELS) $(PHYSICAL_CELL_MODELS); do \
+	    cp $$model $(SENSOR_READY_GATE_DIR)/cells/; \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(SENSOR_READY_GATE_DIR)/cells/L_$$(basename $$model); \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(SENSOR_READY_GATE_DIR)/cells/SL_$$(basename $$model); \
+	done
+	verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	    --Mdir $(SENSOR_READY_GATE_DIR)/obj --prefix Vbench -o bench --top-module flexen_dba_tb \
+	    $$(printf -- '-v %s ' $(SENSOR_READY_GATE_DIR)/cells/*.v) $(MACRO_MODELS) $(SENSOR_READY_GATE_NETLIST) \
+	    $(SENSOR_READY_SRC)/tb/dba_model_pkg.sv $(SENSOR_READY_SRC)/tb/flexen_dba_tb.sv \
+	    > $(SENSOR_READY_GATE_DIR)/verilate.log 2>&1 || { tail -20 $(SENSOR_READY_GATE_DIR)/verilate.log; exit 1; }
+	$(MAKE) -s -C $(SENSOR_READY_GATE_DIR)/obj -f Vbench.mk OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	    > $(SENSOR_READY_GATE_DIR)/compile.log 2>&1 || { tail -20 $(SENSOR_READY_GATE_DIR)/compile.log; exit 1; }
+	@failed=0; \
+	for start in $(SENSOR_READY_GATE_STARTS); do \
+	    log=$(SENSOR_READY_GATE_DIR)/$(SENSOR_READY_GATE_RUN).start$$start.log; \
+	    timeout $(SENSOR_READY_GATE_TIMEOUT) $(SENSOR_READY_GATE_DIR)/obj/bench +verilator+rand+reset+$$start +verilator+seed+1 \
+	        +test=$(SENSOR_READY_GATE_RUN) > $$log 2>&1; echo "exit status $$?" >> $$log; \
+	    if grep -q '^BENCH PASS' $$log && grep -q '^exit status 0$$' $$log && ! grep -qE 'BENCH FAIL|%Error|^ERROR' $$log; then \
+	        echo "PASS $(SENSOR_READY_GATE_RUN), start values $$start: $$(grep -m1 'codes captured' $$log)"; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "FAIL $(SENSOR_READY_GATE_RUN), start values $$start: $$(grep -m1 -E '%Error|^ERROR|BENCH FAIL|^exit status' $$log)"; \
+	    fi; \
+	done; \
+	test $$failed -eq 0
+
+endif
