@@ -15,11 +15,12 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-# Stage stamp from settings and input files
+# Stage stamp from settings and input files. The new hash goes to a file of this shell's own, so that
+# sub-makes that run side by side and check one stamp do not race.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(1))'; sha256sum $(2); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { echo '$(strip $(1))'; sha256sum $(2); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE
@@ -71,11 +72,32 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 # Release 1.1 adds its bench, which must fail on the 1.0 RTL, and its ECO stage on the routed 1.0
 # database, proved against the patched RTL. Release 1.2 adds the spare stage on the 1.1 database,
 # its proof against the 1.1 RTL and its frozen table and goals, whose locked part needs the bench and
-# the placement figures too. The bench also runs from random
+# the placement figures too. Release 1.3 adds its bench with the directed run of review case S8, that
+# run's failure on the 1.2 RTL, its random-start runs without the reset order rule, the metal-only stage
+# on the 1.2 database with its proof against the patched RTL, its routed checks and sign-off's frozen
+# table and goals. The bench also runs from random
 # start values, and must fail there with the reset drive of the 1.0 bench. The bench checks need no
 # layout, so `make -j3 ci` runs them beside the flow.
-.PHONY: ci ci-bench ci-early ci-equiv ci-nsr ci-nsr-layout ci-random-start ci-spare-layout early
-ci: ci-bench ci-early ci-equiv check-floorplan check-route ci-nsr ci-nsr-layout ci-random-start ci-spare-layout
+.PHONY: ci ci-bench ci-early ci-equiv ci-nsr ci-nsr-layout ci-random-start ci-spare-layout ci-sensor-ready \
+    ci-sensor-ready-layout early
+ci: ci-bench ci-early ci-equiv check-floorplan check-route ci-nsr ci-nsr-layout ci-random-start ci-spare-layout \
+    ci-sensor-ready ci-sensor-ready-layout
+
+# Seeds of the 1.3 random-start runs in CI; the release run takes 20 or more
+CI_SENSOR_READY_SEEDS ?= 1 2 3 4 5
+
+ci-sensor-ready: sensor-ready-src
+	$(MAKE) sensor-ready-bench
+	$(MAKE) sensor-ready-bench-1.2
+	$(MAKE) sensor-ready-random-start SENSOR_READY_SEEDS="$(CI_SENSOR_READY_SEEDS)"
+	$(MAKE) sensor-ready-random-start-1.2
+
+ci-sensor-ready-layout: ci-spare-layout sensor-ready-src
+	$(MAKE) sensor-ready-equiv
+	$(MAKE) sensor-ready-check-route
+	$(MAKE) $(SENSOR_READY_FINAL).def
+	signoff run $(SENSOR_READY_SIGNOFF_CONFIG) --only lock,design,bench,placement,frozen,goals \
+	    --out $(SENSOR_READY_BUILD)/signoff_frozen
 
 ci-random-start: bench-random-start
 	$(MAKE) bench-random-start-bad

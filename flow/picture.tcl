@@ -24,6 +24,19 @@ if {$style eq "routed"} {
         set width 1600
         gui::set_display_controls "Misc/Instances/Names" visible true
     }
+    # Nets of a change, named one a line in FLOW_PICTURE_NETS, and its cells stand out
+    if {[info exists ::env(FLOW_PICTURE_NETS)] && $::env(FLOW_PICTURE_NETS) ne ""} {
+        set stream [open $::env(FLOW_PICTURE_NETS)]
+        foreach name [split [string trim [read $stream]] \n] {
+            select -type Net -name $name -highlight 1
+        }
+        close $stream
+    }
+    if {[info exists ::env(FLOW_PICTURE_HIGHLIGHT)] && $::env(FLOW_PICTURE_HIGHLIGHT) ne ""} {
+        foreach name $::env(FLOW_PICTURE_HIGHLIGHT) {
+            select -type Inst -name $name -highlight 0
+        }
+    }
     save_image -area $area -width $width $::env(FLOW_PICTURE)
     exit
 }

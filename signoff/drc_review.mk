@@ -11,6 +11,8 @@ DRC_REVIEW_SEEDS ?= $(shell seq 1 40) 53 57 59 66 67 101 104 108 129 133 166 185
 DRC_REVIEW_OUT ?= build/drc_review
 DRC_REVIEW_JOBS ?= 4
 DRC_REVIEW_SHARE ?= 95
+# Windows that must all be checked, one 'column row' a line (none by default)
+DRC_REVIEW_REQUIRE ?=
 
 DRC_REVIEW_REPORTS = $(DRC_REVIEW_SEEDS:%=$(DRC_REVIEW_OUT)/seed_%/report.json)
 # Other drc runs on the same GDS, such as the release run's (NAME=FOLDER)
@@ -38,7 +40,8 @@ drc-review-screen: | $(DRC_REVIEW_CONFIG)
 	    --jobs $(DRC_REVIEW_JOBS)
 
 drc-review: $(DRC_REVIEW_REPORTS)
-	python3 checks/drc_windows.py --share $(DRC_REVIEW_SHARE) --unchecked $(DRC_REVIEW_OUT)/unchecked.txt $(DRC_REVIEW_RUNS) \
+	python3 checks/drc_windows.py --share $(DRC_REVIEW_SHARE) --unchecked $(DRC_REVIEW_OUT)/unchecked.txt \
+	    $(if $(DRC_REVIEW_REQUIRE),--require $(DRC_REVIEW_REQUIRE)) $(DRC_REVIEW_RUNS) \
 	    > $(DRC_REVIEW_OUT)/drc_windows.log 2>&1; \
 	    status=$$?; cat $(DRC_REVIEW_OUT)/drc_windows.log; exit $$status
 

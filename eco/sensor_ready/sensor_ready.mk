@@ -183,9 +183,11 @@ sensor-ready-signoff: $(SENSOR_READY_FINAL).odb $(SENSOR_READY_FINAL).gds sensor
 	signoff run $(SENSOR_READY_SIGNOFF_CONFIG)
 	$(MAKE) sensor-ready-checks
 
-# README picture of the fix: the routed layout around the used spares
-sensor-ready-picture: $(SENSOR_READY_FINAL).def
-	FLOW_PICTURE_HIGHLIGHT='spare_17_dff_* spare_18_* spare_08_inv_0' $(MAKE) picture FLOW_PICTURE_STAGE=final \
-	    FLOW_PICTURE_STYLE=floorplan FLOW_PICTURE_DEF=$(SENSOR_READY_FINAL).def FLOW_PICTURE=$(FLOW_ROOT)/runs/016-sensor-ready.png
+# Routed picture of the fix: the synchronizer and qualifier with the nets routed again highlighted
+sensor-ready-picture: $(SENSOR_READY_FINAL).def $(SENSOR_READY_ECO).odb
+	FLOW_PICTURE_NETS=$(abspath $(SENSOR_READY_BUILD))/eco/routed_nets.txt \
+	FLOW_PICTURE_HIGHLIGHT="$$(awk -F, '/^spare_/ {print $$1}' $(SENSOR_READY_USED) | tr '\n' ' ')" \
+	FLOW_PICTURE_AREA="78 60 152 80" $(MAKE) picture FLOW_BUILD=$(SENSOR_READY_BUILD) FLOW_PICTURE_STAGE=final \
+	    FLOW_PICTURE_STYLE=routed FLOW_PICTURE_DEF=$(SENSOR_READY_FINAL).def FLOW_PICTURE=$(FLOW_ROOT)/runs/016-sensor-ready.png
 
 endif
