@@ -59,10 +59,16 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR = $(BUILD)/equiv/$(basename $(notdir $(EQUIV_NETLIST)))
 # The proof's log in EQUIV_DIR, which other includes read by this name
 EQUIV_LOG_NAME = eqcheck.log
+# Synthesis records that guide the proof's pairing of registers; a metal-only release takes those of the
+# synthesis that its layout's registers came from
+EQUIV_HINTS ?= $(SYNTH_DIR)/stages
+# Reset inputs held for the proof's first cycles, as NAME: VALUE pairs (none by default, so that the
+# proof covers every power-up state)
+EQUIV_RESET ?=
 EQUIV_BUDGET ?= 3600
 # Layout may swap cells to any flavour
 EQUIV_LIBS = $(call slow_libs,LVT RVT SLVT) $(MACRO_LIBS_SLOW)
-EQUIV_SETTINGS = $(SYNTH_VERSION) $(EQUIV_VERSION) $(NUM_BANKS) $(EQUIV_LIBS) $(EQUIV_BUDGET)
+EQUIV_SETTINGS = $(SYNTH_VERSION) $(EQUIV_VERSION) $(NUM_BANKS) $(EQUIV_LIBS) $(EQUIV_BUDGET) $(EQUIV_HINTS) $(EQUIV_RESET)
 
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/equiv.pass
@@ -81,7 +87,7 @@ $(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha $(SYNTH_NETLIST)
 	    > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	perl -0pe 's/(module\s+$(DESIGN)\s*\([^;]*?),\s*scan_out\b/$$1/s; \
 	    s/\boutput\s+(\[\d+:\d+\]\s*)scan_out\s*;/wire $$1scan_out;/' $(EQUIV_NETLIST) > $(EQUIV_DIR)/work/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/work/in/stages
+	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/work/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
@@ -93,6 +99,7 @@ $(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha $(SYNTH_NETLIST)
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'axi_clk', 'sensor_clk']"; \
 	  echo "constants: {scan_en: 0}"; \
+	  $(if $(EQUIV_RESET),echo "reset: {$(EQUIV_RESET)}";) \
 	  echo "control_rule: off"; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
 	  echo "threads: $(THREADS)"; \
