@@ -74,8 +74,9 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 # its proof against the 1.1 RTL and its frozen table and goals, whose locked part needs the bench and
 # the placement figures too. Release 1.3 adds its bench with the directed run of review case S8, that
 # run's failure on the 1.2 RTL, its random-start runs without the reset order rule, the metal-only stage
-# on the 1.2 database with its proof against the patched RTL, its routed checks and sign-off's frozen
-# table and goals. The bench also runs from random
+# on the 1.2 database, its routed checks, sign-off's frozen table and goals, and its proof against the
+# patched RTL: the reference netlist against the RTL, and sign-off's equiv check of the layout against
+# the reference netlist. The bench also runs from random
 # start values, and must fail there with the reset drive of the 1.0 bench. The bench checks need no
 # layout, so `make -j3 ci` runs them beside the flow.
 .PHONY: ci ci-bench ci-early ci-equiv ci-nsr ci-nsr-layout ci-random-start ci-spare-layout ci-sensor-ready \
@@ -96,7 +97,7 @@ ci-sensor-ready-layout: ci-spare-layout sensor-ready-src
 	$(MAKE) sensor-ready-equiv
 	$(MAKE) sensor-ready-check-route
 	$(MAKE) $(SENSOR_READY_FINAL).def
-	signoff run $(SENSOR_READY_SIGNOFF_CONFIG) --only lock,design,bench,placement,frozen,goals \
+	signoff run $(SENSOR_READY_SIGNOFF_CONFIG) --only lock,design,bench,placement,frozen,goals,equiv \
 	    --out $(SENSOR_READY_BUILD)/signoff_frozen
 
 ci-random-start: bench-random-start

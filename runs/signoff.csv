@@ -31,6 +31,22 @@ flexen_dba_nsr,setup_slack_ns,0.020527
 flexen_dba_nsr,synth_cells,53898
 flexen_dba_nsr,timed_endpoints,58520
 flexen_dba_nsr,wire_length_um,574284
+flexen_dba_sensor_ready,bench_flood_map_cycles,3993
+flexen_dba_sensor_ready,bench_map_cycles,3028
+flexen_dba_sensor_ready,bench_report_stall_cycles,0
+flexen_dba_sensor_ready,cell_area_um2,9539.17
+flexen_dba_sensor_ready,core_area_um2,41637.2
+flexen_dba_sensor_ready,die_area_um2,42515.3
+flexen_dba_sensor_ready,excepted_endpoints,74
+flexen_dba_sensor_ready,exceptions,16
+flexen_dba_sensor_ready,hold_slack_ns,0.006714
+flexen_dba_sensor_ready,max_delays_ns,32.727
+flexen_dba_sensor_ready,period_ns,0.909
+flexen_dba_sensor_ready,power_mw,229.534
+flexen_dba_sensor_ready,setup_slack_ns,0.020531
+flexen_dba_sensor_ready,synth_cells,53255
+flexen_dba_sensor_ready,timed_endpoints,58526
+flexen_dba_sensor_ready,wire_length_um,575067
 flexen_dba_spare,bench_flood_map_cycles,3993
 flexen_dba_spare,bench_map_cycles,3028
 flexen_dba_spare,bench_report_stall_cycles,0

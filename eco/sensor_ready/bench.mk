@@ -20,7 +20,7 @@ SENSOR_READY_MAKE = $(MAKE) BUILD=$(SENSOR_READY_BUILD) FLOW_BUILD=$(FLOW_BUILD)
 # The sub-makes build in the release's folder and take only the rules of the main build
 ifneq ($(BUILD),$(SENSOR_READY_BUILD))
 
-.PHONY: sensor-ready-src sensor-ready-synth sensor-ready-equiv sensor-ready-equiv-bad sensor-ready-bench \
+.PHONY: sensor-ready-src sensor-ready-synth sensor-ready-equiv sensor-ready-equiv-direct sensor-ready-equiv-bad sensor-ready-bench \
     sensor-ready-bench-1.2 sensor-ready-gate-bench sensor-ready-random-start sensor-ready-random-start-1.2 \
     sensor-ready-reset-sim
 
@@ -54,28 +54,31 @@ $(SENSOR_READY_SYNTH_NETLIST): $(SENSOR_READY_SRC)/design.json $(SENSOR_READY_SY
 
 sensor-ready-synth: $(SENSOR_READY_SYNTH_NETLIST)
 
-# Proof of a netlist against the patched RTL, by default the netlist of the layout's ECO stage.
-# The used spare flops keep their names there, so u_sensor_ready_sync.stage[0] and stage[1] are
-# spare_17_dff_1 and spare_17_dff_0. The proof pairs registers by their function, not their names.
-# Every other register of the layout comes from the 1.0 and 1.1 syntheses, so the proof is guided by
-# the 1.1 synthesis records; with those of the patched RTL's own synthesis it paired too few registers
-# and gave no answer within its budget.
-SENSOR_READY_EQUIV_NETLIST ?= $(SENSOR_READY_BUILD)/eco/$(DESIGN).v
-SENSOR_READY_EQUIV_HINTS = $(abspath $(NSR_BUILD))/synth/stages
+# Proof of the layout against the patched RTL, in two steps: the reference netlist against the RTL
+# here, and the layout's netlist against the reference netlist by sign-off's equiv check, which every
+# sign-off run of 1.3 and ci-sensor-ready-layout run. Together they prove the layout against the RTL.
+sensor-ready-equiv: $(SENSOR_READY_SYNTH_NETLIST)
+	$(SENSOR_READY_MAKE) equiv
 
-sensor-ready-equiv: $(SENSOR_READY_EQUIV_NETLIST) $(SENSOR_READY_SYNTH_NETLIST) $(NSR_SYNTH_NETLIST)
+# A direct proof of a netlist of the layout against the patched RTL, by default the ECO stage's. The used
+# spare flops keep their names there, so u_sensor_ready_sync.stage[0] and stage[1] are spare_17_dff_1
+# and spare_17_dff_0, and the proof pairs registers by their function. It gave no answer within its
+# budget, guided by the records of either synthesis (run 016), so CI takes the two steps above.
+SENSOR_READY_EQUIV_NETLIST ?= $(SENSOR_READY_BUILD)/eco/$(DESIGN).v
+SENSOR_READY_EQUIV_HINTS ?= $(abspath $(NSR_BUILD))/synth/stages
+
+sensor-ready-equiv-direct: $(SENSOR_READY_EQUIV_NETLIST) $(SENSOR_READY_SYNTH_NETLIST) $(NSR_SYNTH_NETLIST)
 	$(SENSOR_READY_MAKE) equiv EQUIV_NETLIST=$(abspath $(SENSOR_READY_EQUIV_NETLIST)) EQUIV_HINTS=$(SENSOR_READY_EQUIV_HINTS)
 
-# Bad input: the 1.1 reference netlist, which lacks the fix, must not prove
+# Bad input: the 1.1 reference netlist, which lacks the fix, must be shown different from the patched RTL
 SENSOR_READY_EQUIV_BAD_DIR = $(SENSOR_READY_BUILD)/equiv/bad
 
 sensor-ready-equiv-bad: $(NSR_SYNTH_NETLIST) $(SENSOR_READY_SYNTH_NETLIST)
 	rm -rf $(SENSOR_READY_EQUIV_BAD_DIR)
 	-$(SENSOR_READY_MAKE) equiv EQUIV_NETLIST=$(abspath $(NSR_SYNTH_NETLIST)) EQUIV_DIR=$(SENSOR_READY_EQUIV_BAD_DIR) \
-	    EQUIV_HINTS=$(SENSOR_READY_EQUIV_HINTS) \
 	    > $(SENSOR_READY_BUILD)/equiv/bad.log 2>&1
 	test ! -e $(SENSOR_READY_EQUIV_BAD_DIR)/equiv.pass
-	grep -h Verdict $(SENSOR_READY_EQUIV_BAD_DIR)/$(EQUIV_LOG_NAME)
+	grep -h 'Verdict: NOT EQUIVALENT' $(SENSOR_READY_EQUIV_BAD_DIR)/$(EQUIV_LOG_NAME)
 
 # The patched bench on the patched RTL, sign-off's design and bench checks
 sensor-ready-bench: $(SENSOR_READY_SRC)/design.json
