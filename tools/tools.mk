@@ -59,6 +59,9 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR = $(BUILD)/equiv/$(basename $(notdir $(EQUIV_NETLIST)))
 # The proof's log in EQUIV_DIR, which other includes read by this name
 EQUIV_LOG_NAME = eqcheck.log
+# The line of that log that a proof which found a difference writes (a bad input must end so, not with
+# no answer)
+EQUIV_DIFFERENCE = Verdict: NOT-EQUIVALENT
 # Synthesis records that guide the proof's pairing of registers; a metal-only release takes those of the
 # synthesis that its layout's registers came from
 EQUIV_HINTS ?= $(SYNTH_DIR)/stages
