@@ -78,7 +78,7 @@ sensor-ready-equiv-bad: $(NSR_SYNTH_NETLIST) $(SENSOR_READY_SYNTH_NETLIST)
 	-$(SENSOR_READY_MAKE) equiv EQUIV_NETLIST=$(abspath $(NSR_SYNTH_NETLIST)) EQUIV_DIR=$(SENSOR_READY_EQUIV_BAD_DIR) \
 	    > $(SENSOR_READY_BUILD)/equiv/bad.log 2>&1
 	test ! -e $(SENSOR_READY_EQUIV_BAD_DIR)/equiv.pass
-	grep -h 'Verdict: NOT EQUIVALENT' $(SENSOR_READY_EQUIV_BAD_DIR)/$(EQUIV_LOG_NAME)
+	grep -h '$(EQUIV_DIFFERENCE)' $(SENSOR_READY_EQUIV_BAD_DIR)/$(EQUIV_LOG_NAME)
 
 # The patched bench on the patched RTL, sign-off's design and bench checks
 sensor-ready-bench: $(SENSOR_READY_SRC)/design.json
