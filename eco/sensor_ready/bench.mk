@@ -124,11 +124,12 @@ SENSOR_READY_RESET_NETLIST ?=
 sensor-ready-reset-sim: $(SENSOR_READY_SRC)/design.json
 	$(SENSOR_READY_MAKE) reset-sim $(if $(SENSOR_READY_RESET_NETLIST),RESET_NETLIST=$(abspath $(SENSOR_READY_RESET_NETLIST)))
 
-# One bench run on a netlist with the kit's cell models, from zero, all-ones and random start values.
-# The run sets the sensor's toggle to 1 through the ports (one code), so it needs no access inside
-# the netlist.
+# One bench run on a netlist with the kit's cell models, from zero, all-ones and random start values:
+# by default sensor_resets, the directed cases of review case S8 that the resets run also takes, since
+# the whole resets run takes hours at gate level. The run sets the sensor's toggle to 1 through the
+# ports (one code), so it needs no access inside the netlist.
 SENSOR_READY_GATE_NETLIST ?= $(SENSOR_READY_SYNTH_NETLIST)
-SENSOR_READY_GATE_RUN ?= resets
+SENSOR_READY_GATE_RUN ?= sensor_resets
 SENSOR_READY_GATE_STARTS ?= 0 1 2
 SENSOR_READY_GATE_DIR = $(SENSOR_READY_BUILD)/gate_bench/$(basename $(notdir $(SENSOR_READY_GATE_NETLIST)))
 SENSOR_READY_GATE_TIMEOUT ?= 1800
