@@ -183,6 +183,28 @@ sensor-ready-signoff: $(SENSOR_READY_FINAL).odb $(SENSOR_READY_FINAL).gds sensor
 	signoff run $(SENSOR_READY_SIGNOFF_CONFIG)
 	$(MAKE) sensor-ready-checks
 
+# DRC review of 1.3: sign-off's drc check under further seeds, each with its own folder, with the release
+# run's drc folder, until every window that holds a net routed again by the fix has been checked
+# (signoff/drc_review.mk). The seeds are those that signoff/drc_screen.py kept (run 016).
+SENSOR_READY_DRC_SEEDS ?= 1 2 3 4 5 6 10 12 13
+SENSOR_READY_DRC_OUT ?= build/drc_review_1.3
+SENSOR_READY_DRC = $(MAKE) drc-review DRC_REVIEW_CONFIG=$(SENSOR_READY_SIGNOFF_CONFIG) DRC_REVIEW_OUT=$(SENSOR_READY_DRC_OUT) \
+    DRC_REVIEW_SEEDS="$(SENSOR_READY_DRC_SEEDS)" DRC_REVIEW_SHARE=0 DRC_REVIEW_EXTRA=release=$(SENSOR_READY_SIGNOFF_OUT)
+
+.PHONY: sensor-ready-drc-review sensor-ready-drc-review-bad
+sensor-ready-drc-review: $(SENSOR_READY_BUILD)/eco/routed_windows.txt
+	$(SENSOR_READY_DRC) DRC_REVIEW_REQUIRE=$(SENSOR_READY_BUILD)/eco/routed_windows.txt
+
+# Bad input: the required windows and one that no run checked; the review must fail on that window
+sensor-ready-drc-review-bad: sensor-ready-drc-review
+	grep -q -m1 -v '^#' $(SENSOR_READY_DRC_OUT)/unchecked.txt || { echo "no unchecked window to add"; exit 1; }
+	{ cat $(SENSOR_READY_BUILD)/eco/routed_windows.txt; grep -m1 -v '^#' $(SENSOR_READY_DRC_OUT)/unchecked.txt; } \
+	    > $(SENSOR_READY_DRC_OUT)/required_bad.txt
+	! $(SENSOR_READY_DRC) DRC_REVIEW_REQUIRE=$(SENSOR_READY_DRC_OUT)/required_bad.txt \
+	    > $(SENSOR_READY_DRC_OUT)/bad.log 2>&1
+	grep -E '^  required window at column [0-9]+, row [0-9]+ was not checked$$' $(SENSOR_READY_DRC_OUT)/bad.log
+	grep -E '^FAIL drc_windows 1 problem' $(SENSOR_READY_DRC_OUT)/bad.log
+
 # Routed picture of the fix: the synchronizer and qualifier with the nets routed again highlighted
 sensor-ready-picture: $(SENSOR_READY_FINAL).def $(SENSOR_READY_ECO).odb
 	FLOW_PICTURE_NETS=$(abspath $(SENSOR_READY_BUILD))/eco/routed_nets.txt \
