@@ -167,13 +167,19 @@ argument (tb/flexen_dba_tb.sv). The status of each covering test is in the READM
        takes the toggle's power-on value as a new code, and ``SENSOR_CODE`` reads one code of the held
        register's power-on value (``registers`` from random start seed 4: 000100ac against 0).
      - medium
-     - Open, a miss of releases 1.0 to 1.2. The fix, clearing the toggle and the held code with the
-       asynchronous ``sensor_rst_n``, changes the RTL and waits for the next release that changes it.
-       Until then the chip releases ``axi_rst_n`` no earlier than ``sensor_rst_n`` at power-on
-       (doc/integration.rst, Resets). With that rule every run of the bench passes from random start
-       seeds 1 to 5, seed 4's ``registers`` run among them (run 015).
-     - ``make bench-random-start``, where ``4.registers`` is a listed miss; ``make
-       bench-random-start-rule`` for the rule
+     - Fixed in release 1.3, on metal alone: the synchronized reset state of the sensor domain qualifies
+       the AXI side's code arrival (doc/plan.rst, section Release 1.3; doc/interface.rst, sections Sensor
+       and Resets). Releases 1.0 to 1.2 keep the miss, and the chip releases ``axi_rst_n`` no earlier
+       than ``sensor_rst_n`` at power-on with those blocks (doc/integration.rst, Resets); with that rule
+       every run of the bench passes from random start seeds 1 to 5, seed 4's ``registers`` run among
+       them (run 015).
+     - 1.3: the ``resets`` run's directed cases (the toggle at 1 when all three resets fall with the AXI
+       side released first, a sensor reset alone, an AXI reset alone), which fail on the 1.2 RTL (``make
+       sensor-ready-bench-1.2``) and pass on the 1.3 RTL (``make sensor-ready-bench``) and in gate
+       simulation of the 1.3 netlist (``make sensor-ready-gate-bench``); ``make
+       sensor-ready-random-start``, every run from 20 random start seeds with no rule and no listed miss
+       (runs 016 and 017). 1.0 to 1.2: ``make bench-random-start``, where ``4.registers`` is a listed
+       miss; ``make bench-random-start-rule`` for the rule
 
 Release 1.1 ECO
 ---------------
@@ -277,6 +283,67 @@ the 1.1 ECO as built and sign-off's rules for ``[frozen]`` and ECOs.
        again.
      - Sign-off's frozen check (layers) and the ``nets_rerouted`` goal; slack at every corner and mode
        within 2 ps of 1.1's (runs 012 and 013)
+
+Release 1.3 metal-only fix
+--------------------------
+
+The plan for release 1.3 (doc/plan.rst, Release 1.3) was read against the requirements, the released RTL,
+constraints and own checks, and sign-off's rules for ``[frozen]`` and equivalence. The fix's function was
+traced through power-on with the AXI side released first, a sensor reset alone and an AXI reset alone,
+and held; carrying it through sign-off and the own checks failed in the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The first spare flop samples the sensor domain's reset stage, launched by ``sensor_clk``, on
+       ``clk``. The block's constraints except only ``sensor_clk`` to and from ``axi_clk``, so the timer
+       holds the path to a synchronous check between clocks 20 ns and 909 ps apart, with clock arrivals
+       100 to 160 ps apart: hold fails by that much at FF and SS, in shift too, and no spare closes it.
+       Editing the block's constraint files would change every earlier release's rebuild.
+     - high
+     - constraints/flexen_dba.sensor_ready.sdc, read after the block's file in both modes and written
+       into the 1.3 SDC views: a maximum delay of one ``clk`` period with clock latency ignored, and no
+       hold check, on that crossing alone, each with its reason.
+     - Sign-off's slack, constrained, sdc, exceptions and crossings checks on the 1.3 database; ``make
+       check-release-1.0``, ``-1.1`` and ``-1.2`` (runs 016 and 017)
+   * - M2
+     - The spare flops drive QN only. An inverter behind a new flop inside a chain makes the whole chain
+       invert, which the chain list, recording only an end inverter, cannot state, so every bit of that
+       chain fails the shift. The integration notes' rule for one added flop said just that.
+     - medium
+     - A chain that gains one flop keeps its parity at its end: a spare inverter becomes its end
+       inverter, or its end inverter is bypassed with its input tied, never removed. The integration
+       notes say so. (The first fix, both used flops in one chain, was replaced by M4's.)
+     - The scan shift simulation through every chain of the 1.3 netlist with its new chain list (``make
+       sensor-ready-checks``)
+   * - M3
+     - Used spares that keep their ``spare_`` names land on the generated spare list, so the scan check
+       calls a chained flop a spare. Taken off the list by hand, they fail the spare check's rule of no
+       spare off the list and its tie and open-output rules; renamed, they fail the ``[frozen]`` base
+       layers and the goals of no cell added or removed.
+     - medium
+     - Names kept, and a committed list of used spares (eco/sensor_ready/used_spares.csv) that the spare
+       list writer leaves out and the spare check takes as used. The integration notes' rename step is
+       replaced.
+     - ``make check-spares-used`` on the 1.3 database; ``make check-spares-used-bad`` and
+       ``check-spare-list-used-bad`` (a used spare missing from the list fails)
+   * - M4
+     - The block keeps every synchronizer's first stage off the chains, and the own scan check fails on a
+       first stage that is a chained scan flop. The plan as first written chained both used flops.
+     - medium
+     - The first-stage spare stays off every chain with SI and SE tied low, and the own checks take it as
+       a synchronizer first stage; the second stage joins the nearest ``clk`` chain (chain 5), whose
+       parity is kept at its end by a spare end inverter (M2).
+     - The own scan and floorplan checks and the shift simulation on the 1.3 netlist; ``make
+       check-scan-first-stage-bad`` and ``check-floorplan-first-stage-bad`` (a first stage with SE
+       driven fails)
 
 Findings on release 1.1
 -----------------------

@@ -197,12 +197,14 @@ the synchronizers are bypassed and the pins act directly.
 
 What each reset clears and keeps is specified in doc/interface.rst, section Resets.
 
-At power-on, release ``axi_rst_n`` no earlier than ``sensor_rst_n``. If the AXI side leaves reset while
-the sensor domain is still clearing its toggle register, ``SENSOR_CODE`` reads one code made of the
-held register's power-on value (doc/design_review.rst, S8). The bench found this from a random start.
-With the rule, every bench run passes from the same random starts, the one that showed the fault among
-them (``make bench-random-start-rule``, run 015). Software that cannot rely on the rule ignores the
-first code counted after power-on.
+The resets need no order with release 1.3 blocks: ``SENSOR_CODE`` reads 0 from the AXI side's reset until
+the first code after the sensor domain's release, whatever the order (doc/interface.rst, Resets). With
+release 1.0, 1.1 and 1.2 blocks, release ``axi_rst_n`` no earlier than ``sensor_rst_n`` at power-on. If the
+AXI side of such a block leaves reset while the sensor domain is still clearing its toggle register,
+``SENSOR_CODE`` reads one code made of the held register's power-on value (the design review, case S8). The
+bench found this from a random start. With the rule, every bench run passes from the same random starts,
+the one that showed the fault among them (``make bench-random-start-rule``, run 015). Software that cannot
+rely on the rule ignores the first code counted after power-on on those blocks.
 
 Power
 -----
@@ -325,23 +327,57 @@ A metal-only fix on the spares works as follows:
    configuration holds this with a ``[frozen]`` table that keeps ``base_layers`` of 1.2.
 #. A gate is taken from the island nearest the logic that it joins. Its inputs are cut from the
    island's tie nets, and its output is wired in. The tie cells stay and give the fix its constants.
-#. A spare flop is already clocked by a ``clk`` leaf net. Its D is cut from the tie net, its SE moves
-   to the ``scan_en`` buffer net nearest to it, and it joins the chain of ``clk`` whose flop lies
-   nearest, between that flop and its successor. Every scan flop inverts, so a chain that gains one flop
-   takes a spare inverter of the same island behind it, or drops the end inverter that it has, to keep
-   its count of inversions even. The fix writes a new chain list, which replaces
-   build/flexen_dba_spare/views/scan_chains.txt, and removes the flop from the spare list; the own scan
-   check then treats it as a chain flop, and fails on it if it is not on a chain.
+#. A spare flop is already clocked by a ``clk`` leaf net. Its D is cut from the tie net. A flop that
+   becomes a synchronizer's first stage stays off every chain with SI and SE tied low, as every first
+   stage of the block does, and the own scan check takes it as one. Any other used flop takes its SE from
+   the ``scan_en`` branch of its chain neighbour and joins the chain of ``clk`` whose flop lies nearest,
+   between that flop and its successor. Every scan flop has only QN, so the chain gains one inversion,
+   and the chain list records only whether a chain ends in an inverter. The chain therefore keeps its
+   parity at its end: a chain without an end inverter gains a spare inverter as one, in front of its
+   ``scan_out`` gate, and a chain with one bypasses it and ties its input low. The end inverter is never
+   removed, since no cell may go, and an inverter behind the new flop inside the chain would make the
+   chain invert, which the list cannot record, so that every bit of it would fail the shift. The fix
+   writes a new chain list, which replaces the one of the release it starts from.
+#. The used spares keep their instance names. Sign-off's equivalence matches registers whose names differ,
+   while a rename would count as a cell removed and one added and break the ``[frozen]`` base layers. The
+   fix commits a list of its used spares, which the spare list writer reads to leave them out and the
+   spare check reads to take them as used, and the check fails on a used spare that the list lacks.
 #. The fix's RTL change is a patch that make applies to a copy, as release 1.1 did. The patched RTL is
-   synthesized as the reference, and the used spare is renamed in the database to the register name
-   that the reference gives it, which changes no mask. Sign-off's equiv check proves the fixed netlist
-   against the reference, and its timing checks time every mode and corner with extracted parasitics.
-   Spares are RVT at the smallest drive, so a long wire gets a spare buffer, and hold into a spare flop
-   gets spare buffers or inverter pairs.
+   synthesized as the reference. Sign-off's equiv check proves the fixed netlist against it, and its
+   timing checks time every mode and corner with extracted parasitics. Spares are RVT at the smallest
+   drive, so a long wire gets a spare buffer, and hold into a spare flop gets spare buffers or inverter
+   pairs. A new crossing between clocks gets a constraint file of the fix's own, read after the block's,
+   since the block's files are inputs of every earlier release's stages.
 
 The spares add 616 cells and 88 clocked flops, which change the block's port timing, power, IR drop
 and clock latency within the figures of runs 012 and 013, so the sections above hold for 1.2 as well.
 The 1.2 views come from the spare stage's own database and must be used with a 1.2 block.
+
+Release 1.3
+-----------
+
+Release 1.3 fixes review case S8 on metal alone, on the spares of 1.2 (doc/plan.rst, Release 1.3):
+``SENSOR_CODE`` takes a code only while the sensor domain is out of reset, as a synchronizer of that
+domain's reset state into ``clk`` shows. Software sees code 0 and count 0 from the AXI side's reset until
+the first code after the sensor domain's release, whatever the order of the resets; a sensor reset alone
+counts no code, and a code captured less than three ``axi_clk`` cycles before ``sensor_rst_n`` falls may
+be lost (doc/interface.rst, Sensor and Resets). The chip needs no reset order with a 1.3 block; the rule
+above stays for 1.0 to 1.2 blocks.
+
+Cells, their places, fillers, ports, pins, outline, clock tree and the supply grid on M8 and M9 are those
+of 1.2: five spares are wired in (two flops, an AO22 and two inverters) and 15 nets are routed again, on
+M1 to M7. The abstract is that of 1.2 byte for byte. The 1.3 views (views/sensor_ready/ and ``make
+sensor-ready-views``) come from the fix's own database and must be used with a 1.3 block: its netlist,
+parasitics, chain list (chain 5 is one flop longer, 925 flops, and now ends in an inverter), spare list
+(611 free spares) and the SDC of each mode, which is the block's file followed by
+constraints/flexen_dba.sensor_ready.sdc. That file bounds the one new crossing, from the sensor domain's
+reset stage to the first synchronizer flop on ``clk``, to one ``clk`` period with clock latency ignored and
+drops its hold check; a chip that reads the block's constraints flat must read it too. Power, IR drop
+and skew are those of 1.2 (run 016). The fix's wires run beside the ``clk`` tree's level-1 net
+``clknet_1_0_0_clk`` and add 1.4 fF to it, so the mean ``clk`` latency at SS is 2.0 ps later than in 1.2
+(361.3 ps against 359.3; skew 21.15 ps against 21.03), ``axi_clk`` and ``sensor_clk`` unchanged. Port paths
+on ``clk`` move by 2.5 to 3.5 ps with it, all within their budgets; the 1.3 timing models carry the new
+figures, so a chip balanced to the 1.2 models should be timed again with the 1.3 ones.
 
 What was not checked
 --------------------

@@ -609,7 +609,7 @@ used spares keep their names: sign-off's equivalence matches renamed registers, 
 a cell removed and one added. The spare list of 1.3 leaves them out.
 
 No cell is added, removed, resized or moved, and the fillers stay. The nets whose pins change lose their
-wiring and are routed again on M2 to M7, with every other net made special while they route, as in 1.2. The
+wiring and are routed again on M1 to M7, with every other net made special while they route, as in 1.2. The
 count, written before the release run:
 
 .. list-table::

@@ -141,6 +141,48 @@ Known issue
 
 When the three resets fall together at power-on and each is released at its minimum length, the AXI side
 can leave reset before the sensor domain has cleared its toggle register, and ``SENSOR_CODE`` then reads
-one code made of that register's power-on value (doc/design_review.rst, S8). This holds for every release
-so far. The chip should release ``axi_rst_n`` no earlier than ``sensor_rst_n`` at power-on, or software
-should ignore the first code counted after power-on. The fix needs an RTL change.
+one code made of that register's power-on value (doc/design_review.rst, S8). This holds for releases 1.0
+to 1.2. With their blocks, the chip should release ``axi_rst_n`` no earlier than ``sensor_rst_n`` at
+power-on, or software should ignore the first code counted after power-on. Release 1.3 fixes it.
+
+Release 1.3
+-----------
+
+Release 1.3 fixes review case S8 on metal alone, on the spares of release 1.2, so that the chip's reset
+sequencing needs no rule. Its release commit and run are named in the README and in the run record of
+its release run (run 017). Ports, pins, outline, memories, clocks, modes, register addresses and every
+other function are those of 1.2.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+``SENSOR_CODE`` takes a code only while the sensor domain is out of reset:
+
+- After any reset sequence that the specification allows (each reset at least its minimum length with its
+  clock running, in any order, together or alone), ``SENSOR_CODE`` reads code 0 and count 0 from the AXI
+  side's reset until the first code that the sensor delivers after the sensor domain has left reset, and
+  that code counts once. A 1.2 block could read a count of 1 with the held register's power-on value.
+- A reset of the sensor domain alone counts no code: code and count stay until the next new code, which
+  counts once. A code captured less than three ``axi_clk`` cycles (5.5 ns) before ``sensor_rst_n`` falls may
+  be lost. A 1.2 block could count the held code once more.
+- An AXI reset alone clears the register, as before.
+
+The integration rule of releasing ``axi_rst_n`` no earlier than ``sensor_rst_n`` is withdrawn for 1.3
+blocks and stays for 1.0 to 1.2 blocks (doc/integration.rst, Resets). doc/interface.rst, sections Sensor
+and Resets, is the specification.
+
+How it is made
+~~~~~~~~~~~~~~
+
+The RTL change is eco/sensor_ready/spec.patch, which make applies to a copy of the 1.1 sources after the
+1.1 patch; the patched RTL is synthesized as the reference netlist. The reset synchronizer of the sensor
+domain gives its register stage to a two-flop synchronizer on ``clk``, whose output qualifies the AXI side's
+code arrival. In the layout, a scripted stage on the 1.2 final database (eco/sensor_ready/sensor_ready.mk)
+wires five spares: two flops as the synchronizer (the first off every chain with its scan inputs tied low,
+the second in chain 5, behind the chain flop nearest to it), an AO22 that qualifies the register's load enable and
+keeps its reset, an inverter for the synchronizer's polarity and an inverter that becomes chain 5's end
+inverter, so that the chain still does not invert. No cell is added, removed, resized or moved, and 15
+nets are routed again on M1 to M7 with every other net's wiring held. The new crossing has a constraint
+file of release 1.3's own (constraints/flexen_dba.sensor_ready.sdc). make still rebuilds 1.0 to 1.2, each
+equal to its release build.
+
