@@ -207,6 +207,11 @@ sensor-ready-drc-review-bad: sensor-ready-drc-review
 	grep -E '^  required window at column [0-9]+, row [0-9]+ was not checked$$' $(SENSOR_READY_DRC_OUT)/bad.log
 	grep -E '^FAIL drc_windows 1 problem' $(SENSOR_READY_DRC_OUT)/bad.log
 
+# The rebuilt 1.3 database is the released one: its GDS and netlist have the SHA-256 of the release run
+.PHONY: check-release-1.3
+check-release-1.3: $(SENSOR_READY_FINAL).gds $(SENSOR_READY_FINAL).v
+	sha256sum -c signoff/release-1.3.sha256
+
 # Routed picture of the fix: the synchronizer and qualifier with the nets routed again highlighted
 sensor-ready-picture: $(SENSOR_READY_FINAL).def $(SENSOR_READY_ECO).odb
 	FLOW_PICTURE_NETS=$(abspath $(SENSOR_READY_BUILD))/eco/routed_nets.txt \
