@@ -186,3 +186,34 @@ nets are routed again on M1 to M7 with every other net's wiring held. The new cr
 file of release 1.3's own (constraints/flexen_dba.sensor_ready.sdc). make still rebuilds 1.0 to 1.2, each
 equal to its release build.
 
+
+Sign-off
+~~~~~~~~
+
+Run 017 built the four releases from a clean clone of commit aa5cb1b (runs/017-release-1.3.rst); run 016
+is the development run with the before-and-after table against 1.2 (runs/016-sensor-ready.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.3
+   * - Bench on the 1.3 RTL
+     - pass, and the ``resets`` run fails on the 1.2 RTL; the directed S8 cases pass in gate simulation
+       of the 1.3 netlist; 240 of 240 random-start runs pass without a reset rule
+   * - Equivalence with the 1.3 RTL
+     - proved in two steps: the reference netlist against the RTL, the layout against the reference netlist
+   * - Against the 1.2 database (``[frozen]``)
+     - ports, pins, pin order, outline, base layers, placement, clock tree and M8, M9, V7, V8 kept; no cell
+       added, removed, resized or moved; 15 nets routed again on M1 to M7
+   * - Setup and hold slack
+     - +20.5 ps setup at SS, +6.7 ps hold at FF, as in 1.2; the mean ``clk`` latency is 2.0 ps later at SS
+   * - Clock skew, power, IR drop
+     - 21.2 ps, 229.5 mW at SS, 2.30% on VDD, as in 1.2 to the figures' last digit but skew (21.0)
+   * - Scan chains
+     - 16; chain 5 of 925 flops with a spare as its end inverter; the new synchronizer's first stage off
+       the chains
+   * - DRC of the windows that hold the fix's nets
+     - 20 of 20 checked over the release run and nine further seeds, all passing
+   * - Sign-off verdict
+     - SIGNOFF PASS, and SIGNOFF PASS with the release bars

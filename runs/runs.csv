@@ -16,3 +16,4 @@ run,date,state,stage_reached,wns_ps,tns_ps,worst_hold_ps,global_route_overflow,r
 014-drc-review,2026-12-24,drc-only sign-off runs of the 1.2 GDS (run 013) under 65 seeds (1-40 and 25 picked by their draw from 41-408),drc review,,,,,0,62287,9539,64.6,,,drc only,430 of 450 windows (95.6%) with the release run; every seed passes; seed 1 on the first layout found two V1 faults fixed before run 013
 015-reset-rule,2026-12-24,bench with +axi_after_sensor on the release 1.2 RTL,bench,,,,,,,,,,,bench only,random-start seeds 1-5: 60 of 60 runs pass with the S8 reset rule; without it 4.registers fails as listed
 016-sensor-ready,2026-12-24,metal-only stage of 025512e-e26ec52 on the rebuilt 1.2 database,sensor ready stage and whole sign-off --record,20.5,0,6.7,0,0,62287,9539,64.6,1883,21.2,whole sign-off,SIGNOFF PASS (30 checks); 5 spares used; frozen 0 changes; 0 added removed resized moved; 15 nets routed again on M1-M7; S8 bench passes on 1.3 RTL and netlist and fails on 1.2; DRC review 20 of 20 fix windows
+017-release-1.3,2026-12-25,clean clone of aa5cb1b (release 1.3),make signoff (1.0 1.1 1.2 1.3) and --release on 1.3,20.5,0,6.7,0,0,62287,9539,64.6,1883,21.2,whole sign-off,SIGNOFF PASS for four configurations and with the release bars; 1.0 1.1 1.2 GDS and netlist equal to runs 009 011 013; 1.3 equal to run 016; CI alone 1795 s on 6acdd37

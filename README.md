@@ -9,7 +9,7 @@ and a thermal and voltage sensor macro. The chip places eight copies.
 
 ![flexen_dba floorplan](doc/flexen_dba.png)
 
-The final layout of release 1.2 with wiring hidden: memories in blue (contract, history and estimate
+The final layout of releases 1.2 and 1.3 (1.3 changes wiring only) with wiring hidden: memories in blue (contract, history and estimate
 memories of each bank in its column, active lists and map buffers along the south edge), the sensor in
 yellow inside its orange 6 um ring, standard cells in grey, the 44 spare-cell islands in green, report, map
 and frame-sync pins in yellow on the south edge and the west-edge pins in cyan. `make spare-picture` draws
@@ -17,131 +17,150 @@ it (`make doc-picture` draws release 1.0's).
 
 ## Status
 
-Release 1.2, commit f85b69a, signed off by run 013 (runs/013-release-1.2.rst). In a clean clone with an
-empty `build/`, `make signoff` rebuilt release 1.0 from synthesis to GDS, showed its GDS and netlist equal
-to those of the 1.0 release run, signed it off, built the 1.1 ECO on it and showed its GDS and netlist
-equal to those of the 1.1 release run, signed that off, built the 1.2 spare stage on the rebuilt 1.1
-database and signed it off too: SIGNOFF PASS for `signoff/flexen_dba.toml`, `signoff/flexen_dba_nsr.toml`
-and `signoff/flexen_dba_spare.toml`, with every own check passing for each.
-`signoff run signoff/flexen_dba_spare.toml --release` then passed with nothing open. Every figure below is
-release 1.2's from run 013 unless the row names another run. Later commits change only the run records,
-the README, the release notes, the plan's, review's and integration notes' wording, the picture, two CI
-steps (the order of the 1.2 proof, and the checks that the 1.2 goals run takes), the DRC review's list of
-unchecked windows, its choice of seeds and its seed list (run 014), the release record of 1.2 for `make
-check-release-1.2`, and the bench's option for the S8 reset rule with its CI step (run 015). `.ci/run`
-with an empty HOME passed on a fresh clone of a802a2c in 35 minutes, beside other runs on the same cores
-(run 013), and on a fresh clone of 19ec76e, which holds every CI change since, in 22 minutes (1,341 s),
-beside the DRC review's last runs (run 015).
+Release 1.3, commit aa5cb1b, signed off by run 017 (runs/017-release-1.3.rst). In a clean clone with an
+empty `build/`, `make signoff` rebuilt releases 1.0, 1.1 and 1.2, showed the GDS and netlist of each equal
+to those of its release run, signed each off with its own checks, built the 1.3 metal-only stage on the
+rebuilt 1.2 final database, and signed it off with its own checks: SIGNOFF PASS for
+`signoff/flexen_dba.toml`, `signoff/flexen_dba_nsr.toml`, `signoff/flexen_dba_spare.toml` and
+`signoff/flexen_dba_sensor_ready.toml`. `signoff run signoff/flexen_dba_sensor_ready.toml --release` then
+passed with nothing open. Every figure below is release 1.3's from runs 016 and 017 unless the row names
+another run; run 016 is the development run of 1.3 (runs/016-sensor-ready.rst), with the before-and-after
+table against 1.2. Later commits change only the run records, the README, the release notes, the
+design review's, plan's and integration notes' wording, the DRC review's target and seed list for 1.3
+(run 016) and the release record of 1.3 for `make check-release-1.3`. `.ci/run` with an empty HOME passed alone on the machine on a fresh clone of 6acdd37, which holds every CI change, in 30 minutes (1,795 s), against 1,373 s before the 1.3 steps (run 017).
 
-Release 1.2 adds 616 spare cells in 44 islands to the signed-off 1.1 layout, so that a later functional fix
-can be made on metal alone (doc/plan.rst, section Release 1.2): every placed cell has an island within
-30 um, no cell of 1.1 moved, was resized or removed, and only the 88 tie nets and 49 clock leaf nets were
-routed again, on M1 to M3, with the wiring of M4 to M7 kept. The function is release 1.1's. Release 1.1
-gave burst profile bit 16 the meaning `nsr` (doc/interface.rst, doc/release_notes.rst), a change that
-software sees, made as an ECO on the 1.0 layout.
+Release 1.3 fixes review case S8 on metal alone, on the spares of 1.2: `SENSOR_CODE` now takes a code only
+while the sensor domain is out of reset, so it reads 0 after any allowed reset sequence until the first
+code after the sensor domain's release, and the chip needs no reset order (doc/interface.rst, sections
+Sensor and Resets; doc/plan.rst, section Release 1.3). Five spares are wired in (two synchronizer flops, an
+AO22 and two inverters), 15 nets are routed again on M1 to M7, and no cell is added, removed, resized or
+moved, so the base layers of 1.2 tape out unchanged. Release 1.2 added 616 spare cells in 44 islands to
+the 1.1 layout; release 1.1 gave burst profile bit 16 the meaning `nsr`, a change that software sees, made
+as an ECO on the 1.0 layout.
 
-The RTL of release 1.0 is frozen from commit 542b6ae on, and stays as it is; release 1.1's change is the
-patch eco/nsr/spec.patch, which make applies to a copy. The outline is fixed at 291.6 x 145.8 um, the
-smallest 2:1 outline that holds the frozen synthesis (7,848 um2 of cells and the macros) at 62%. Limits are
-the specification's. Figures that rest on the memories' typical-only views (memory timing, memory power and
-the IR drop) are estimates.
+![release 1.3 fix, routed](runs/016-sensor-ready.png)
+
+The fix in the routed 1.3 layout (x = 78 to 152 um, y = 60 to 80 um), its nets routed again in yellow: the
+two synchronizer flops beside the sensor domain's reset stage at the left, the AO22 and inverter beside the
+AXI side's code register logic at the right (run 016, `make sensor-ready-picture`).
+
+The RTL of release 1.0 is frozen from commit 542b6ae on, and stays as it is; releases 1.1 and 1.3 change it
+by the patches eco/nsr/spec.patch and eco/sensor_ready/spec.patch, which make applies to a copy. The outline
+is fixed at 291.6 x 145.8 um, the smallest 2:1 outline that holds the frozen synthesis (7,848 um2 of cells
+and the macros) at 62%. Limits are the specification's. Figures that rest on the memories' typical-only
+views (memory timing, memory power and the IR drop) are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, setup slack at SS with 5% OCV | 909 ps, >= 0 | +20.5 ps | run 013, sign-off slack |
-| hold slack, SS and FF, both modes | >= 0 | +6.7 ps | run 013, sign-off slack |
-| AXI4-Lite clock, sensor clock, scan shift | 1,818 ps, 20 ns, 10 ns | met in both modes | run 013, sign-off slack |
-| port budgets (410/365 ps south, 910 ps AXI) | as stated | met, port register skew 11 ps at most | run 013, sign-off sdc and clocks |
-| clock skew | | 21.0 ps (own check, extracted: 21.03 ps) | run 013, sign-off clocks and checks/clock_skew.tcl |
-| map complete after frame_sync | <= 8,000 cycles | 3,028 (workload), 3,993 (one bank flooded) | run 013, bench |
-| report stall cycles in the workload | 0 | 0 | run 013, bench |
+| core clock, setup slack at SS with 5% OCV | 909 ps, >= 0 | +20.5 ps | runs 016 and 017, sign-off slack |
+| hold slack, SS and FF, both modes | >= 0 | +6.7 ps | runs 016 and 017, sign-off slack |
+| AXI4-Lite clock, sensor clock, scan shift | 1,818 ps, 20 ns, 10 ns | met in both modes | runs 016 and 017, sign-off slack |
+| the new crossing, `sensor_clk` into `clk` | one `clk` period, latency ignored, no hold check (its own constraint file) | met; the one path from `sensor_clk` into `clk` | runs 016 and 017, sign-off slack, crossings and exceptions |
+| port budgets (410/365 ps south, 910 ps AXI) | as stated | met, port register skew 10 ps at most | runs 016 and 017, sign-off sdc and clocks |
+| clock skew | | 21.2 ps (own check on extracted parasitics, within 1 ps of 1.2 on every clock); mean `clk` latency 2.0 ps later than 1.2's at SS, from the fix's wires beside a level-1 tree net | runs 016 and 017, sign-off clocks and checks/clock_skew.tcl |
+| map complete after frame_sync | <= 8,000 cycles | 3,028 (workload), 3,993 (one bank flooded) | runs 016 and 017, bench |
+| report stall cycles in the workload | 0 | 0 | runs 016 and 017, bench |
 | report to estimate written | <= 7 cycles | 6 edges after acceptance | bench assertions |
-| SLVT share | <= 32% | 3.4% | run 013, checks/slvt_share.tcl |
+| `SENSOR_CODE` after any allowed reset sequence | 0 until the first code after the sensor domain's release | met: the directed S8 cases pass on the 1.3 RTL and netlist, 240 of 240 random-start runs pass without a reset rule; the same cases fail on the 1.2 RTL | run 016, `make sensor-ready-bench`, `sensor-ready-bench-1.2`, `sensor-ready-random-start`, `sensor-ready-gate-bench` |
+| SLVT share | <= 32% | 3.4% | runs 016 and 017, checks/slvt_share.tcl |
 | starting utilization | 62% | 60.1% at the floorplan, 64.6% with the spares | run 013, floorplan check and sign-off placement |
-| static IR drop per rail, at SS | <= 2.5% | 2.30% (VDD), 1.97% (VSS) | run 013, sign-off ir |
-| IR drop at the sensor's pins, at SS | <= 2.5% | 0.44% | run 013, checks/sensor_ir.tcl |
-| sensor at 45% / 60%, ring free, no M1 to M3 over it | exact | passes, spares and their wires included | run 013, floorplan and spare checks |
-| south pin order against the MAC order | exact | 138 of 138 | run 013, floorplan check |
-| scan chains | 16, by clock | 16 chains shift (chain 10: 925 flops), 16,386 bits compared; 88 spare flops off the chains | run 013, checks/scan_chains.tcl and shift bench |
-| spare islands | every placed cell within 30 um of one; about 1% of cells | 44 islands of 14 cells, worst reach 29.1 um; 616 cells, 1.0% | run 013, checks/spare_cells.tcl |
-| spares against the 1.1 database | ports, pins, pin order, outline, placement, clock tree, logic, M4 to M7 kept | 616 added, 0 removed, 0 resized, 0 moved, 137 nets routed again, M4 to M7 unchanged | run 013, sign-off frozen and goals |
-| slack against 1.1 | within 2 ps at every corner and mode | within 1.03 ps (setup at TT) | run 013, sign-off slack |
-| equivalence with the 1.1 RTL | proved | equivalent | run 013, sign-off equiv; `make spare-equiv` and CI |
-| 1.0 and 1.1 rebuilds equal to their releases | SHA-256 of GDS and netlist | equal | run 013, `make check-release-1.0` and `check-release-1.1` |
-| coverage, lines and branches | >= 90% | 99.48%, 98.66% | run 013, sign-off coverage |
-| mutants, all and control | 26/30 and 14/20 | 27/30 and 19/20 | run 013, sign-off mutants |
-| cells | planned about 54,000 (first estimate 80,000, corrected by trial synthesis), at most 108,000 | 53,898 in the 1.1 reference synthesis, 62,287 placed | run 013 |
-| die area | 42,514 to 42,516 um2 | 42,515 um2 | run 013 |
-| power at the workload | | 229.5 mW at SS, 232.5 mW at TT (run 007), mostly memory estimates | run 013, sign-off power |
-| DRC, LVS, routing | clean | pass; DRC on sign-off's 90 of 450 windows, and on 430 of them (95.6%) over the release run and 65 further seeds, all passing | runs 013 and 014 |
-| hand-off views against the committed ones | equal | equal within the check's tolerance, for 1.0, 1.1 and 1.2 | run 013, sign-off rebuilt |
+| static IR drop per rail, at SS | <= 2.5% | 2.30% (VDD), 1.97% (VSS) | runs 016 and 017, sign-off ir |
+| IR drop at the sensor's pins, at SS | <= 2.5% | 0.44% | runs 016 and 017, checks/sensor_ir.tcl |
+| sensor at 45% / 60%, ring free, no M1 to M3 over it | exact | passes, spares and their wires included | run 017, floorplan and spare checks |
+| south pin order against the MAC order | exact | 138 of 138 | run 017, floorplan check |
+| scan chains | 16, by clock | 16 chains shift (chain 5: 925 flops with its new end inverter), 16,385 bits compared; 86 spare flops and the new synchronizer's first stage off the chains | runs 016 and 017, checks/scan_chains.tcl and shift bench |
+| spare islands | every placed cell within 30 um of one; about 1% of cells | 44 islands of 14 cells, worst reach 29.1 um; 616 cells, 5 in use in 1.3, 611 free | runs 016 and 017, checks/spare_cells.tcl with the used list |
+| the fix against the 1.2 database | ports, pins, pin order, outline, base layers, placement, clock tree, M8, M9, V7, V8 kept; cells added, removed, resized, moved 0; nets routed again at most 15 | 0 changes to each; 0, 0, 0, 0; 15 nets routed again, on M1 to M7 | runs 016 and 017, sign-off frozen and goals |
+| slack against 1.2 | | worst slack of each corner and mode unchanged or better (func FF setup +0.4 ps, func TT setup +3.3 ps); 2,645 endpoint checks moved by more than 2 ps, each class named and explained | run 016, flow/compare_slack.py |
+| equivalence with the 1.3 RTL | proved | the reference netlist equivalent to the patched RTL, and the layout to the reference netlist | runs 016 and 017, `make sensor-ready-equiv` and sign-off equiv; CI |
+| 1.0, 1.1 and 1.2 rebuilds equal to their releases | SHA-256 of GDS and netlist | equal | runs 016 and 017, `make check-release-1.0`, `-1.1` and `-1.2` |
+| coverage, lines and branches | >= 90% | 99.48%, 98.66% | runs 016 and 017, sign-off coverage |
+| mutants, all and control | 26/30 and 14/20 | 27/30 and 19/20 | runs 016 and 017, sign-off mutants |
+| cells | planned about 54,000 (first estimate 80,000, corrected by trial synthesis), at most 108,000 | 53,255 in the 1.3 reference synthesis, 62,287 placed | runs 016 and 017 |
+| die area | 42,514 to 42,516 um2 | 42,515 um2 | runs 016 and 017 |
+| power at the workload | | 229.5 mW at SS (4.59 mW leakage), 232.5 mW at TT (run 007), mostly memory estimates | runs 016 and 017, sign-off power |
+| DRC, LVS, routing | clean | pass; DRC on sign-off's 90 of 450 windows, and on every one of the 20 windows that hold a net routed again by the fix over the release run and further seeds, all passing; release 1.2: 430 windows (run 014) | runs 016, 017 and 014 |
+| hand-off views against the committed ones | equal | equal within the check's tolerance, for 1.0 to 1.3 | run 017, sign-off rebuilt |
 
 The testbench's twelve runs (`workload`, `flood`, `exact`, `overhead`, `forward`, `wrap`, `overload`,
 `full`, `resets`, `reset_commands`, `registers`, `races`) pass on the RTL of each release in CI and in gate
-simulation on the netlists of each. From random start values (`make bench-random-start`, seeds 1 to 5) they
-pass too, but for one listed miss (below). The 1.1 bench fails its `exact` run on the 1.0 RTL, as it must
-(`make nsr-bench-1.0`). doc/design_review.rst names the run that covers each review case, E1 to E3 of the
-1.1 ECO, P1 to P5 of the spares and F1 to F4 of the findings on release 1.1 among them. The block is flat,
-so sign-off times it whole and there is no hierarchy whose flat timing could differ from its parts.
+simulation on the netlists of each. In release 1.3 the `resets` run also takes the directed cases of review
+case S8, which `+test=sensor_resets` runs alone for gate-level simulation of the 1.3 netlist. From random
+start values they pass too: on 1.3 from seeds 1 to 20 with no listed miss and no reset rule (`make
+sensor-ready-random-start`), on 1.0 to 1.2 from seeds 1 to 5 with S8 as their listed miss (`make
+bench-random-start`). The 1.1 bench fails its `exact` run on the 1.0 RTL (`make nsr-bench-1.0`), and the 1.3
+bench its `resets` run on the 1.2 RTL (`make sensor-ready-bench-1.2`), as they must. doc/design_review.rst
+names the run that covers each review case, E1 to E3 of the 1.1 ECO, P1 to P5 of the spares, M1 to M4 of
+the 1.3 fix and F1 to F4 of the findings on release 1.1 among them. The block is flat, so sign-off times it
+whole and there is no hierarchy whose flat timing could differ from its parts.
 
-Closed: the specification with release 1.1's profile bit, the full-size RTL and testbench, RTL freeze and
-the outline, constraints by mode, the floorplan, power grid, scan, clock trees and routing through GDS, the
-functional ECO of release 1.1 on the 1.0 layout, the spare islands of release 1.2 on the 1.1 layout, each
-with its own sign-off configuration and frozen table, the hand-off views of the three releases held to their
-final databases, whole sign-off runs from a clean rebuild that pass with their records, the release bars,
-and the project's own checks (scan shift, four-state reset, floorplan and pin order, SLVT, sensor-pin IR
-drop, clock skew on extracted parasitics, routed cleanliness, spare reach and contents) on the final
-databases. signoff/pending is empty.
+Closed: the specification with release 1.1's profile bit and release 1.3's sensor code over resets, the
+full-size RTL and testbench, RTL freeze and the outline, constraints by mode, the floorplan, power grid,
+scan, clock trees and routing through GDS, the functional ECO of release 1.1 on the 1.0 layout, the spare
+islands of release 1.2 on the 1.1 layout, the metal-only fix of release 1.3 on the 1.2 spares (review case
+S8, closed for 1.3 blocks), each with its own sign-off configuration and frozen table, the hand-off views of
+the four releases held to their final databases, whole sign-off runs from a clean rebuild that pass with
+their records, the release bars, and the project's own checks (scan shift, four-state reset, floorplan and
+pin order, SLVT, sensor-pin IR drop, clock skew on extracted parasitics, routed cleanliness, spare reach and
+contents with the used list) on the final databases. signoff/pending is empty.
 
-Open: none of the targets. DRC has seen 430 of the die's 450 windows (95.6%; 308 of the 311 that hold
-standard cells) over the release run and 65 further seeds, every one passing (run 014). Its first seed
-found two V1 spacing faults of the first spare layout, fixed before the release run. From a random start seed, the `registers` run reads one
-power-on code in `SENSOR_CODE` when all resets are released at their minimum lengths (doc/design_review.rst, S8), a fault of the RTL of every
-release so far, listed as a miss, with an integration rule, under which every random-start run passes
-(run 015), until an RTL release fixes it. Three mutants
-survive that no bench run can show (7, 21 and 28, runs/007), and one in the control set (96) on which a
-formal check outside sign-off passed (runs/008); the patched RTL has the same four. The IR drop at SS
-leaves the chip 0.20% of the supply on VDD up to the block's M9 pins (doc/integration.rst, section Power),
-and rests on the memories' estimated power. The memories and the sensor have no layout in the kit, so DRC
-and LVS take them as their LEF pins.
+Open: none of the targets.
+
+- S8 stays a listed miss of releases 1.0 to 1.2, whose blocks need `axi_rst_n` released no earlier than
+  `sensor_rst_n` at power-on (doc/integration.rst, section Resets; every random-start run passes under that
+  rule, run 015).
+- The direct proof of the 1.3 stage's netlist against the patched RTL gave no answer within its budget,
+  twice (run 016); the layout is proved against the RTL in two steps, the reference netlist against the RTL
+  and sign-off's equiv check of the layout against the reference netlist.
+- Three mutants survive that no bench run can show (7, 21 and 28 of 1.0 to 1.2, numbered 7, 22 and 29 in
+  1.3; runs/007), and one in the control set (96, 97 in 1.3) on which a formal check outside sign-off passed
+  (runs/008).
+- DRC runs on sample windows: for 1.2 on 430 of the die's 450 windows (95.6%) over its release run and 65
+  further seeds (run 014); for 1.3 on every window that holds a net routed again by the fix (runs 016 and
+  017), all passing. The memories and the sensor have no layout in the kit, so DRC and LVS take them as
+  their LEF pins.
+- The IR drop at SS leaves the chip 0.20% of the supply on VDD up to the block's M9 pins
+  (doc/integration.rst, section Power), and rests on the memories' estimated power.
 
 ## Release
 
-Three releases, all built by `make signoff` from this tree. Each is named by its commit; the repository
+Four releases, all built by `make signoff` from this tree. Each is named by its commit; the repository
 holds no release tags. doc/release_notes.rst says what changed.
 
 | Release | Commit | Signed off by | Views |
 |---|---|---|---|
-| 1.0 | 1b1b07d | run 009 (runs/009-release.rst), and rebuilt equal in runs 011 and 013 | `make views` into `build/flexen_dba/views/`; abstract and timing models committed under views/ |
-| 1.1 | 76b180c | run 011 (runs/011-release-1.1.rst), and rebuilt equal in run 013 | `make nsr-views` into `build/flexen_dba_nsr/views/`; abstract and timing models committed under views/nsr/ |
-| 1.2 | f85b69a | run 013 (runs/013-release-1.2.rst) | `make spare-views` into `build/flexen_dba_spare/views/`; abstract, timing models and spare list committed under views/spare/ |
+| 1.0 | 1b1b07d | run 009 (runs/009-release.rst), and rebuilt equal in runs 011, 013 and 017 | `make views` into `build/flexen_dba/views/`; abstract and timing models committed under views/ |
+| 1.1 | 76b180c | run 011 (runs/011-release-1.1.rst), and rebuilt equal in runs 013 and 017 | `make nsr-views` into `build/flexen_dba_nsr/views/`; abstract and timing models committed under views/nsr/ |
+| 1.2 | f85b69a | run 013 (runs/013-release-1.2.rst), and rebuilt equal in run 017 | `make spare-views` into `build/flexen_dba_spare/views/`; abstract, timing models and spare list committed under views/spare/ |
+| 1.3 | aa5cb1b | run 017 (runs/017-release-1.3.rst) | `make sensor-ready-views` into `build/flexen_dba_sensor_ready/views/`; abstract, timing models and spare list committed under views/sensor_ready/ |
 
 Each release's views are the merged GDS, the final netlist with scan stitched, the LEF abstract, Liberty
 timing models at SS, TT and FF (each written in a session of its own corner with that corner's
 parasitics), the SPEF of each RC corner and the SDC of each mode; release 1.1 adds the ECO's scan chain
-list, which 1.2 keeps, and release 1.2 the spare list. Sign-off holds the committed abstract and timing
-models to the rebuilt ones. The run records list the SHA-256 of the GDS and netlist of each release. The
-sensor's views are under views/ and its simulation model under models/. doc/integration.rst says how to
-place, connect, time and power the block, and how a metal-only fix uses the spares.
+list, which 1.2 keeps, release 1.2 the spare list, and release 1.3 its own chain list, spare list and
+constraint file, which its SDC views carry after the block's. Sign-off holds the committed abstract and
+timing models to the rebuilt ones. The run records list the SHA-256 of the GDS and netlist of each release.
+The sensor's views are under views/ and its simulation model under models/. doc/integration.rst says how
+to place, connect, time and power the block, and how a metal-only fix uses the spares.
 
-Open at release 1.2:
+Open at release 1.3:
 
 - signoff/pending is empty: no target is missed and no check is waived.
-- DRC ran on sign-off's 90 of the die's 450 windows in the release run; the review under 65 further seeds
-  (run 014) has seen 430 of them (95.6%), all passing. The 20 left hold one cell or none. The memories and
-  the sensor have no layout in the kit, so DRC and LVS take them as their LEF pins.
-- S8: a power-on code in `SENSOR_CODE` when the AXI side leaves reset before the sensor domain has cleared
-  its toggle register; a listed miss of the random-start bench, with the integration rule of releasing
-  `axi_rst_n` no earlier than `sensor_rst_n`, under which all 60 random-start runs pass
-  (`make bench-random-start-rule`, run 015).
-- Surviving mutants: 7, 21 and 28 of the whole set, which no bench run can show (runs/007-clean-rebuild.rst),
-  and 96 of the control set, on which a formal check outside sign-off passed (runs/008-bench-collisions.rst).
+- DRC ran on sign-off's 90 of the die's 450 windows in the release run, and under further seeds until
+  every window that holds a net routed again by the fix was checked (runs 016 and 017), all passing. The
+  memories and the sensor have no layout in the kit, so DRC and LVS take them as their LEF pins.
+- S8 stays a listed miss of releases 1.0 to 1.2, with their integration rule.
+- The direct proof of the stage's netlist against the patched RTL gave no answer; the two-step proof
+  stands in (above).
+- Surviving mutants: 7, 22 and 29 of the whole set, which no bench run can show (runs/007-clean-rebuild.rst),
+  and 97 of the control set, on which a formal check outside sign-off passed (runs/008-bench-collisions.rst);
+  numbered 7, 21, 28 and 96 in 1.0 to 1.2.
 - Estimates: memory timing (typical-only views with a 10% derate), memory and sensor power (216.0 of
   229.5 mW at SS) and with them the IR drop, which leaves the chip 0.20% of the supply (1.3 mV) on VDD and
   0.53% on VSS up to the block's M9 pins.
-- The rtl check rests on random simulation for 52 of 43,184 compare points (one map buffer memory's write
-  data), in releases 1.1 and 1.2.
-- No metal-only fix has yet been made on the spares; release 1.3 will be the first.
+- The rtl check rests on random simulation for 52 of 43,190 compare points (one map buffer memory's write
+  data), in releases 1.1 to 1.3.
+- 611 spares stay free for a later metal-only fix (views/sensor_ready/spare_cells.csv).
 
 ## Documents
 
@@ -152,6 +171,7 @@ Open at release 1.2:
 - [doc/release_notes.rst](doc/release_notes.rst): what each release changed, and what software must know.
 - [eco/nsr/](eco/nsr/): release 1.1's specification patch and make include.
 - [eco/spare/](eco/spare/): release 1.2's make include and the spare checks' targets.
+- [eco/sensor_ready/](eco/sensor_ready/): release 1.3's specification patch, used spares, benches, stage and checks.
 - [runs/](runs/): the table of layout runs and a record of each run that decided something.
 - [tools/README.rst](tools/README.rst): which tool runs each step, with versions.
 
@@ -163,7 +183,7 @@ command, which is the project's sign-off. `build/` holds every result and is nev
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks beside the flow through detailed routing, equivalence of the routed netlist with the RTL, the early sign-off of the placed design, the floorplan and scan check, and the routed stage's violations and slack; the bench from random start values and its failure with the 1.0 reset drive; for release 1.1 its bench, its failure on the 1.0 RTL, the ECO stage on the routed 1.0 database and the proof of its netlist against the patched RTL; for release 1.2 the spare stage on the 1.1 database, the proof of its netlist against the 1.1 RTL, its routed checks and sign-off's frozen table and goals |
+| `make -j3 ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks beside the flow through detailed routing, equivalence of the routed netlist with the RTL, the early sign-off of the placed design, the floorplan and scan check, and the routed stage's violations and slack; the bench from random start values and its failure with the 1.0 reset drive; for release 1.1 its bench, its failure on the 1.0 RTL, the ECO stage on the routed 1.0 database and the proof of its netlist against the patched RTL; for release 1.2 the spare stage on the 1.1 database, the proof of its netlist against the 1.1 RTL, its routed checks and sign-off's frozen table and goals; for release 1.3 its bench with the directed S8 cases, their failure on the 1.2 RTL, random starts from five seeds without the reset rule and their failure on the 1.2 RTL, the metal-only stage on the 1.2 database, its routed checks, the proof of the reference netlist against the patched RTL and sign-off's equiv, frozen table and goals |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `views` | one stage of release 1.0 and the stages before it, each redone only when its inputs' content changes |
 | `make nsr-src`, `nsr-synth`, `nsr-patch`, `nsr-eco`, `nsr-final`, `nsr-gds`, `nsr-views` | release 1.1: the patched sources, the reference synthesis, the cone comparison, the ECO stage on the routed 1.0 database, and its final database, GDS and views (eco/nsr/nsr.mk) |
 | `make nsr-equiv`, `nsr-bench`, `nsr-bench-1.0`, `nsr-checks` | release 1.1: equivalence with the patched RTL, the patched bench, the patched bench failing on the 1.0 RTL, and the own checks on the ECO's final database |
@@ -171,10 +191,14 @@ command, which is the project's sign-off. `build/` holds every result and is nev
 | `make spare-equiv`, `spare-checks`, `spare-picture` | release 1.2: equivalence with the 1.1 RTL, the own checks on the final database (with the checks' bad inputs), and the README picture |
 | `make bench-random-start` | every bench run from five random start seeds, with listed misses (tb/bench.mk) |
 | `make bench-random-start-rule` | the same runs with `axi_rst_n` released after `sensor_rst_n`, the S8 integration rule, with no listed miss |
+| `make sensor-ready-src`, `sensor-ready-synth`, `sensor-ready-eco`, `sensor-ready-final`, `sensor-ready-gds`, `sensor-ready-views`, `sensor-ready-list` | release 1.3: the patched sources, the reference synthesis, the metal-only stage on the 1.2 final database, and its final database, GDS, views and spare list (eco/sensor_ready/) |
+| `make sensor-ready-bench`, `sensor-ready-bench-1.2`, `sensor-ready-random-start`, `sensor-ready-random-start-1.2`, `sensor-ready-gate-bench` | release 1.3: the patched bench, its failure on the 1.2 RTL, random starts from 20 seeds without the reset rule and their failure on the 1.2 RTL, and the directed S8 run on a netlist (`SENSOR_READY_GATE_NETLIST`) |
+| `make sensor-ready-equiv`, `sensor-ready-equiv-bad`, `sensor-ready-equiv-direct` | release 1.3: the reference netlist against the patched RTL, the 1.1 reference netlist failing it, and the direct proof of the stage's netlist (no answer, run 016) |
+| `make sensor-ready-checks`, `sensor-ready-signoff`, `sensor-ready-picture`, `sensor-ready-drc-review` | release 1.3: the own checks with their bad inputs, the sign-off with its four-state reset run, the routed picture of the fix, and the DRC review of the windows that hold its nets |
 | `make drc-review` | sign-off's drc check on release 1.2 under the review's seeds, and the union of the windows checked (signoff/drc_review.mk) |
 | `make drc-review-screen` | further seeds of that check, kept only where their draw holds unchecked windows (signoff/drc_screen.py) |
 | `make doc-picture` | release 1.0's floorplan picture, from its final stage |
-| `make signoff` | the three releases from a clean checkout to GDS and the hand-off views, `make check-release-1.0` and `check-release-1.1`, `signoff run` for each, and the project's own checks on each |
+| `make signoff` | the four releases from a clean checkout to GDS and the hand-off views, `make check-release-1.0`, `-1.1` and `-1.2`, `signoff run` for each, and the project's own checks on each |
 | `make checks` | scan shift through every chain, SLVT share, clock skew and the sensor pins' IR drop, on release 1.0 |
 
 `.ci/run` runs `make -j3 ci` on a clean checkout.
