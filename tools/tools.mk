@@ -27,6 +27,10 @@ CELL_LIBS_SLOW = $(call slow_libs,$(SYNTH_VT))
 
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
+# A top that wraps the block runs the block's script through synth_top.tcl
+SYNTH_TOP ?=
+SYNTH_SCRIPT = $(if $(SYNTH_TOP),tools/synth_top.tcl,tools/synth.tcl)
+SYNTH_SCRIPT_FILES = tools/synth.tcl $(if $(SYNTH_TOP),tools/synth_top.tcl)
 SYNTH_SETTINGS = $(SYNTH_VERSION) $(NUM_BANKS) $(SYNTH_VT) $(SYNTH_EFFORT) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
     $(MACRO_LEFS) $(SIGNOFF_SDC_PROCS)
 
@@ -34,16 +38,16 @@ SYNTH_SETTINGS = $(SYNTH_VERSION) $(NUM_BANKS) $(SYNTH_VT) $(SYNTH_EFFORT) $(CEL
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(SYNTH_SETTINGS),$(RTL_LIST) $(RTL_FILES) $(RTL_INCLUDES) tools/synth.tcl $(FUNC_SDC) $(SIGNOFF_SDC_PROCS) \
+	$(call stamp,$(SYNTH_SETTINGS),$(RTL_LIST) $(RTL_FILES) $(RTL_INCLUDES) $(SYNTH_SCRIPT_FILES) $(FUNC_SDC) $(SIGNOFF_SDC_PROCS) \
 	    $(filter-out $(FLOW_HOME)/%,$(MACRO_LIBS_SLOW) $(MACRO_LEFS)))
 
 # A failed SDC command or a guessed input ends the run with a non-zero code, by the run record.
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
-	SYNTH_DIR=$(SYNTH_DIR) FILE_LIST=$(RTL_LIST) NUM_BANKS=$(NUM_BANKS) THREADS=$(THREADS) \
+	SYNTH_DIR=$(SYNTH_DIR) FILE_LIST=$(RTL_LIST) NUM_BANKS=$(NUM_BANKS) SYNTH_TOP=$(SYNTH_TOP) THREADS=$(THREADS) \
 	SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) BLACK_BOXES="$(MACRO_MASTERS)" \
 	MACRO_LIBS="$(MACRO_LIBS_SLOW)" MACRO_LEFS="$(MACRO_LEFS)" \
 	SDC_FILE=$(FUNC_SDC) SDC_DIR=$(dir $(SIGNOFF_SDC_PROCS)) \
-	    $(SYNTH) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	    $(SYNTH) --run-record $(SYNTH_DIR)/synth.run.json $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { grep -E '^(ERROR|Warning)' $(SYNTH_DIR)/synth.log | tail -20; rm -f $@; exit 1; }
 	@grep -E 'FLOW-04[012]' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cells.txt
@@ -69,6 +73,8 @@ EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 # proof covers every power-up state)
 EQUIV_RESET ?=
 EQUIV_BUDGET ?= 3600
+# The block's bank count; a top that wraps the block sets its own
+EQUIV_PARAMETERS ?= $(if $(SYNTH_TOP),,-G NUM_BANKS=$(NUM_BANKS))
 # Layout may swap cells to any flavour
 EQUIV_LIBS = $(call slow_libs,LVT RVT SLVT) $(MACRO_LIBS_SLOW)
 EQUIV_SETTINGS = $(SYNTH_VERSION) $(EQUIV_VERSION) $(NUM_BANKS) $(EQUIV_LIBS) $(EQUIV_BUDGET) $(EQUIV_HINTS) $(EQUIV_RESET)
@@ -84,7 +90,7 @@ $(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha $(SYNTH_NETLIST)
 	rm -f $@
 	rm -rf $(EQUIV_DIR)/work
 	mkdir -p $(EQUIV_DIR)/work/in
-	$(SYNTH) ref --top $(DESIGN) $(EQUIV_LIBS:%=--lib %) $(MACRO_MASTERS:%=--blackbox %) -G NUM_BANKS=$(NUM_BANKS) \
+	$(SYNTH) ref --top $(DESIGN) $(EQUIV_LIBS:%=--lib %) $(MACRO_MASTERS:%=--blackbox %) $(EQUIV_PARAMETERS) \
 	    --remove-port scan_out \
 	    -o $(EQUIV_DIR)/work/in/reference.v --findings $(EQUIV_DIR)/reference.findings -f $(RTL_LIST) \
 	    > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
