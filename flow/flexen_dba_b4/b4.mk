@@ -1,0 +1,86 @@
+# Release 1.5: the 4-bank derivative of flexen_dba, flexen_dba_b4
+#
+# The function of release 1.3 at NUM_BANKS = 4, laid out anew in an outline of its own. The sources
+# are a copy of the frozen ones with the 1.1 and 1.3 specification patches and the derivative's own
+# patches, and the top is rtl/flexen_dba_b4.sv, which sets the bank count. A sub-make builds the
+# derivative in build/flexen_dba_b4 with the block's synthesis and layout rules, the constraints of 1.3
+# and the layout scripts in flow/flexen_dba_b4. The 1.0 to 1.4 builds are not touched.
+
+B4 = flexen_dba_b4
+B4_BLOCK = flexen_dba
+B4_DIR = flow/$(B4)
+B4_BUILD ?= build/$(B4)
+B4_SRC = $(B4_BUILD)/src
+B4_RTL_LIST = $(B4_SRC)/rtl/files.f
+B4_SIGNOFF_CONFIG = signoff/$(B4).toml
+B4_SIGNOFF_OUT = build/signoff/$(B4)
+# Patches of the derivative's own, applied after the 1.3 patches where they exist
+B4_RTL_PATCH = $(wildcard $(B4_DIR)/rtl.patch)
+B4_BENCH_PATCH = $(wildcard $(B4_DIR)/bench.patch)
+
+# Constraints of each mode: those of release 1.3, the block's file and the 1.3 crossing file
+B4_FUNC_SDC = $(B4_BUILD)/constraints/$(B4).func.sdc
+B4_SHIFT_SDC = $(B4_BUILD)/constraints/$(B4).shift.sdc
+B4_SDC_PARTS_FUNC = constraints/$(B4_BLOCK).func.sdc constraints/$(B4_BLOCK).sensor_ready.sdc
+B4_SDC_PARTS_SHIFT = constraints/$(B4_BLOCK).shift.sdc constraints/$(B4_BLOCK).sensor_ready.sdc
+
+B4_SYNTH_NETLIST = $(B4_BUILD)/synth/synth.v
+B4_FINAL = $(B4_BUILD)/final/$(B4)
+B4_CHAINS = $(B4_BUILD)/place/scan_chains.txt
+
+# The block's flow exports its settings, so the sub-make names each of them that differs
+B4_MAKE = $(MAKE) DESIGN=$(B4) BUILD=$(B4_BUILD) NUM_BANKS=4 SYNTH_TOP=$(B4) RTL_LIST=$(B4_RTL_LIST) \
+    FLOW_BLOCK=$(B4) FLOW_BUILD=$(B4_BUILD) FLOW_NETLIST=$(B4_SYNTH_NETLIST) FLOW_ECO_DIR=$(B4_DIR)/eco \
+    FUNC_SDC=$(B4_FUNC_SDC) FLOW_SDC=$(B4_FUNC_SDC) FLOW_SHIFT_SDC=$(B4_SHIFT_SDC) \
+    SIGNOFF_CONFIG=$(B4_SIGNOFF_CONFIG) SIGNOFF_OUT=$(B4_SIGNOFF_OUT) \
+    RESET_BENCH=$(B4_SRC)/tb/reset_x_tb.sv
+
+ifneq ($(BUILD),$(B4_BUILD))
+
+.PHONY: b4-src b4-synth b4-floorplan b4-place b4-cts b4-route b4-eco b4-final b4-gds
+
+# Patched sources: the 1.1 patch, the 1.3 patch and the derivative's own, on a copy of the frozen
+# sources, with the derivative's top
+B4_SRC_INPUTS = $(NSR_DIR)/spec.patch $(SENSOR_READY_DIR)/spec.patch $(B4_RTL_PATCH) $(B4_BENCH_PATCH) design.json \
+    $(RTL_LIST) $(RTL_FILES) rtl/$(B4).sv $(wildcard tb/*.sv) $(B4_DIR)/design_json.py
+
+b4-src: $(B4_SRC)/design.json
+
+$(B4_SRC)/inputs.sha: FORCE
+	$(call stamp,$(B4_SRC),$(B4_SRC_INPUTS))
+
+$(B4_SRC)/design.json: $(B4_SRC)/inputs.sha
+	rm -rf $(B4_SRC)/rtl $(B4_SRC)/tb $(B4_SRC)/design.json $(B4_SRC)/design.1.3.json
+	mkdir -p $(B4_SRC)
+	cp -r rtl tb design.json $(B4_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(B4_SRC) < $(NSR_DIR)/spec.patch
+	patch -p1 --no-backup-if-mismatch -d $(B4_SRC) < $(SENSOR_READY_DIR)/spec.patch
+	$(if $(B4_RTL_PATCH),patch -p1 --no-backup-if-mismatch -d $(B4_SRC) < $(B4_RTL_PATCH))
+	$(if $(B4_BENCH_PATCH),patch -p1 --no-backup-if-mismatch -d $(B4_SRC) < $(B4_BENCH_PATCH))
+	@if find $(B4_SRC) -name '*.rej' | grep -q .; then echo "a patch did not apply"; exit 1; fi
+	mv $(B4_SRC)/design.json $(B4_SRC)/design.1.3.json
+	sed -i -e 's@^rtl/@$(B4_SRC)/rtl/@' $(B4_RTL_LIST)
+	echo '$(B4_SRC)/rtl/$(B4).sv' >> $(B4_RTL_LIST)
+	sed -i -e 's@"rtl/@"$(B4_SRC)/rtl/@' -e 's@"tb/@"$(B4_SRC)/tb/@' $(B4_SRC)/design.1.3.json
+	python3 $(B4_DIR)/design_json.py $(B4_SRC)/design.1.3.json $(B4_SRC)/rtl/$(B4).sv $@
+
+$(B4_FUNC_SDC): $(B4_SDC_PARTS_FUNC)
+$(B4_SHIFT_SDC): $(B4_SDC_PARTS_SHIFT)
+$(B4_FUNC_SDC) $(B4_SHIFT_SDC):
+	@mkdir -p $(@D)
+	cat $^ > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis at the block's period, and the layout stages
+B4_INPUTS = $(B4_SRC)/design.json $(B4_FUNC_SDC) $(B4_SHIFT_SDC)
+
+b4-synth: $(B4_INPUTS)
+	$(B4_MAKE) synth
+
+b4-floorplan b4-place b4-cts b4-route b4-eco b4-final: b4-%: $(B4_INPUTS)
+	$(B4_MAKE) $*
+
+b4-gds: $(B4_INPUTS)
+	$(B4_MAKE) gds
+
+endif
