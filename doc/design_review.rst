@@ -385,7 +385,7 @@ the grade's limits.
      - medium
      - CI alone must stay within 60 minutes with the grade's flow through detailed routing; the frozen
        releases' layout re-runs would otherwise move to ``make signoff``.
-     - ``.ci/run`` timed alone on a fresh clone (run 019)
+     - ``.ci/run`` timed alone on a fresh clone of edf3e42, 1,997 s (run 020)
    * - G4
      - A register added before bank arbitration or on the grant path turns the locked ``wrap`` run's
        report-first trials into grant-first ones (or the reverse), and the south inputs cannot be

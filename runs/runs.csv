@@ -19,3 +19,4 @@ run,date,state,stage_reached,wns_ps,tns_ps,worst_hold_ps,global_route_overflow,r
 017-release-1.3,2026-12-25,clean clone of aa5cb1b (release 1.3),make signoff (1.0 1.1 1.2 1.3) and --release on 1.3,20.5,0,6.7,0,0,62287,9539,64.6,1883,21.2,whole sign-off,SIGNOFF PASS for four configurations and with the release bars; 1.0 1.1 1.2 GDS and netlist equal to runs 009 011 013; 1.3 equal to run 016; CI alone 1795 s on 6acdd37
 018-grade-1g2,2026-12-25,working checkout 88f7d4a to 862281b (grade flexen_dba_1g2 at 833 ps),whole sign-off --record after the ECO clock trim,19.2,0,10.3,0,0,63532,9743,65.1,3533,27.2,whole sign-off,SIGNOFF PASS (30 checks) on the third layout; first layout failed drc M7.W.2 (42 markers from 0.672 um M7 straps); second passed sign-off with clk skew 42.45 ps over the own bar of 30; ECO trim on extracted wires added 156 cells; SLVT 0.1%; drop 1.97%/1.78%
 019-release-1.4,2026-12-25,clean clone of c7d7dca (release 1.4),make signoff (1.0 1.1 1.2 1.3 and the grade) and --release on the grade,19.2,0,10.3,0,0,63532,9743,65.1,3533,27.2,whole sign-off,SIGNOFF PASS for five configurations; 1.0 to 1.3 GDS and netlist equal to their records; grade equal to run 018; --release PASS on the byte-equal development build; CI 3039 s beside this run (not alone)
+020-ci-alone,2026-12-25,clean clone of edf3e42 (release 1.4 with the 1.5 lock),.ci/run alone with an empty HOME,,,,,,,,,,,CI,rc 0 in 1997 s with nothing else running; the grade's steps add about 200 s to run 017's 1795 s

@@ -33,8 +33,8 @@ out anew from the 1.3 RTL in the outline of 1.3 with its ports, pin shapes, pin 
 and signed off releases 1.0 to 1.3, each equal to its release record, and the grade, whose GDS and netlist
 equal run 018's; `signoff run signoff/flexen_dba_1g2.toml --release` passed with nothing left out. The
 figures below are the grade's from run 018, on commit 862281b, which run 019 repeats. The grade needed no
-RTL change of its own. `.ci/run` with an empty HOME passed on a fresh clone of c7299dc in 3,039 s, run
-beside the release run and so not alone (run 019).
+RTL change of its own. `.ci/run` with an empty HOME passed alone on the machine on a fresh clone of edf3e42 in 1,997 s
+(run 020); run 019 had timed it beside the release run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
