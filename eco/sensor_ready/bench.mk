@@ -70,6 +70,18 @@ SENSOR_READY_EQUIV_HINTS ?= $(abspath $(NSR_BUILD))/synth/stages
 sensor-ready-equiv-direct: $(SENSOR_READY_EQUIV_NETLIST) $(SENSOR_READY_SYNTH_NETLIST) $(NSR_SYNTH_NETLIST)
 	$(SENSOR_READY_MAKE) equiv EQUIV_NETLIST=$(abspath $(SENSOR_READY_EQUIV_NETLIST)) EQUIV_HINTS=$(SENSOR_READY_EQUIV_HINTS)
 
+# The same proof with the three resets held asserted for its first cycles, in a folder of its own, which
+# would cover only the states that the reset reaches. The proof refuses it, since its job names no count
+# of cycles for the reset to be held (run 024).
+SENSOR_READY_EQUIV_RESET = rst_n: 0, axi_rst_n: 0, sensor_rst_n: 0
+SENSOR_READY_EQUIV_THREADS ?= $(THREADS)
+
+.PHONY: sensor-ready-equiv-direct-reset
+sensor-ready-equiv-direct-reset: $(SENSOR_READY_EQUIV_NETLIST) $(SENSOR_READY_SYNTH_NETLIST) $(NSR_SYNTH_NETLIST)
+	$(SENSOR_READY_MAKE) equiv EQUIV_NETLIST=$(abspath $(SENSOR_READY_EQUIV_NETLIST)) EQUIV_HINTS=$(SENSOR_READY_EQUIV_HINTS) \
+	    EQUIV_RESET='$(SENSOR_READY_EQUIV_RESET)' EQUIV_DIR=$(SENSOR_READY_BUILD)/equiv/direct_reset \
+	    THREADS=$(SENSOR_READY_EQUIV_THREADS)
+
 # Bad input: the 1.1 reference netlist, which lacks the fix, must be shown different from the patched RTL
 SENSOR_READY_EQUIV_BAD_DIR = $(SENSOR_READY_BUILD)/equiv/bad
 
