@@ -9,10 +9,14 @@ proc fail {message} {
     exit 1
 }
 
-if {[llength $argv] != 2 || ![string is double -strict [lindex $argv 1]] || [lindex $argv 1] <= 0} {
-    fail "usage: sensor_ir.tcl IR_FOLDER SUPPLY_VOLTS"
+if {[llength $argv] ni {2 3} || ![string is double -strict [lindex $argv 1]] || [lindex $argv 1] <= 0} {
+    fail "usage: sensor_ir.tcl IR_FOLDER SUPPLY_VOLTS ?INSTANCE?"
 }
 lassign $argv folder supply
+# A top that wraps the block names the sensor by its path
+if {[llength $argv] == 3} {
+    set instance [lindex $argv 2]
+}
 
 # Worst drop at the sensor's pin nodes, measured down from the supply on VDD and up from 0 V on VSS
 set worst_pct -1.0

@@ -400,10 +400,11 @@ if {[catch {
     }
 
     # Sensor ring: no spare cell, and no wire of a spare net on M1 to M3
-    set sensor [$block findInst u_sensor]
-    if {$sensor eq "NULL" || [[$sensor getMaster] getName] ne "pvt_sensor"} {
-        fail "no u_sensor of master pvt_sensor"
+    set sensors [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "pvt_sensor" ? $inst : [continue]}}]
+    if {[llength $sensors] != 1} {
+        fail "expected one instance of pvt_sensor, found [llength $sensors]"
     }
+    set sensor [lindex $sensors 0]
     lassign [dbu_box [$sensor getBBox]] x0 y0 x1 y1
     set ring [dbu $sensor_ring]
     set ring_box [list [expr {$x0 - $ring}] [expr {$y0 - $ring}] [expr {$x1 + $ring}] [expr {$y1 + $ring}]]
