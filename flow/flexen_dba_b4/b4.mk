@@ -83,4 +83,43 @@ b4-floorplan b4-place b4-cts b4-route b4-eco b4-final: b4-%: $(B4_INPUTS)
 b4-gds: $(B4_INPUTS)
 	$(B4_MAKE) gds
 
+# Early sign-off of the placed design, and the routed netlist proved against the derivative's RTL
+.PHONY: b4-early b4-route-equiv b4-check-floorplan b4-check-route b4-picture
+b4-early: b4-place
+	signoff run $(B4_SIGNOFF_CONFIG) --early $(B4_BUILD)/place/$(B4).def --out $(B4_BUILD)/signoff_early
+
+b4-route-equiv: b4-route
+	$(B4_MAKE) equiv EQUIV_NETLIST=$(abspath $(B4_BUILD)/route/$(B4).v)
+
+# Floorplan and scan targets on a stage's database (B4_CHECK_STAGE), and the routed stage's violations
+# and slack against signoff/pending
+B4_CHECK_STAGE ?= place
+
+b4-check-floorplan: $(B4_INPUTS)
+	$(B4_MAKE) check-floorplan FLOW_CHECK_STAGE=$(B4_CHECK_STAGE)
+
+b4-check-route: $(B4_INPUTS)
+	$(B4_MAKE) check-route
+
+# Picture of a stage in the floorplan style (wiring hidden)
+B4_PICTURE_STAGE ?= place
+B4_PICTURE ?= $(B4_BUILD)/picture/$(B4)_$(B4_PICTURE_STAGE).png
+
+b4-picture: $(B4_INPUTS)
+	FLOW_PICTURE_HIGHLIGHT='spare_*' $(B4_MAKE) picture FLOW_PICTURE_STAGE=$(B4_PICTURE_STAGE) FLOW_PICTURE_STYLE=floorplan \
+	    FLOW_PICTURE=$(abspath $(B4_PICTURE))
+
+else
+
+# Inside the derivative's sub-make: its stage scripts source the block's and the grade's, which join
+# each stage's input checksum
+B4_BLOCK_SCRIPTS = $(FLOW_DIR)/$(B4_BLOCK)
+B4_GRADE_SCRIPTS = $(FLOW_DIR)/$(B4_BLOCK)_1g2
+floorplan_inputs += $(B4_BLOCK_SCRIPTS)/config.tcl $(B4_BLOCK_SCRIPTS)/pdn.tcl $(B4_BLOCK_SCRIPTS)/pins.tcl
+place_inputs += $(B4_BLOCK_SCRIPTS)/config.tcl $(B4_GRADE_SCRIPTS)/timing_report.tcl
+cts_inputs += $(B4_BLOCK_SCRIPTS)/config.tcl $(B4_BLOCK_SCRIPTS)/clock.tcl $(B4_GRADE_SCRIPTS)/timing_report.tcl
+route_inputs += $(B4_BLOCK_SCRIPTS)/config.tcl $(B4_GRADE_SCRIPTS)/timing_report.tcl $(B4_GRADE_SCRIPTS)/spares.tcl
+eco_inputs += $(B4_BLOCK_SCRIPTS)/config.tcl $(B4_BLOCK_SCRIPTS)/eco.tcl $(B4_GRADE_SCRIPTS)/eco/10_clock_trim.tcl
+final_inputs += $(B4_BLOCK_SCRIPTS)/config.tcl
+
 endif
