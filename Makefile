@@ -60,6 +60,7 @@ include flow/flexen_dba_1g2/grade.mk
 include flow/flexen_dba_1g2/bench.mk
 include flow/flexen_dba_1g2/spares.mk
 include flow/flexen_dba_b4/b4.mk
+include flow/flexen_dba_b4/bench.mk
 
 # The layout names the synthesized netlist by its absolute path
 $(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST)
