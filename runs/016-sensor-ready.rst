@@ -271,13 +271,16 @@ run 017)::
 Picture
 -------
 
-runs/016-sensor-ready.png (``make sensor-ready-picture``) shows the routed final database between x = 78
-and 152 um and y = 60 and 80 um, with the nets routed again highlighted in yellow: at the left the two
-synchronizer flops (``spare_17_dff_1`` and ``_0``, at x = 87.5 um, y = 69.1 um, beside the sensor domain's
-reset stage), at the right the AO22 and the inverter (``spare_18_ao22`` and ``spare_18_inv_1``, x = 135 to
-137 um) beside the AXI side's code register logic, and the long ``sensor_ready`` net between them. Chain
-5's new end inverter (``spare_08_inv_0``, x = 20.4 um, y = 44.0 um, beside the west edge's ``scan_out``
-gate) lies outside the picture. The drawing took 28 minutes beside other runs.
+runs/016-sensor-ready.png shows the routed final database between x = 84 and 158 um and y = 51 and
+82 um, the window of the synchronizer and the qualifier with every wire of the nets routed again around
+them: at the left the two synchronizer flops (``spare_17_dff_1`` and ``_0``, at x = 87.5 um, y = 69.1 um,
+beside the sensor domain's reset stage), at the right the AO22 and the inverter (``spare_18_ao22`` and
+``spare_18_inv_1``, x = 135 to 137 um) beside the AXI side's code register logic, and the long
+``sensor_ready_n`` net between them. Chain 5's new end inverter (``spare_08_inv_0``, x = 20.4 um, y = 44.0
+um, beside the west edge's ``scan_out`` gate) lies outside the picture. ``make sensor-ready-fix-picture``
+draws it in KLayout from the final DEF (eco/sensor_ready/fix_picture.py, 12 s): the fix's four cells and
+the 12 of its nets that reach the window, with their 259 vias, in magenta, which no layer takes, over the
+other signal wiring in grey, with the supply wiring hidden.
 
 DRC review
 ----------

@@ -111,3 +111,25 @@ check-floorplan-first-stage-bad: $(SENSOR_READY_CHECKED_DB) $(SENSOR_READY_CHECK
 	grep -Eq '^FAIL synchronizers_unscanned +1 synchronizer first stages are scan flops' $(SENSOR_READY_FLOORPLAN_BAD_DIR)/check_floorplan.log
 	rm -f $(SENSOR_READY_FLOORPLAN_BAD_DIR)/$(DESIGN).odb
 	@echo "check-floorplan-first-stage-bad: the floorplan check fails on the first stage whose scan enable comes from scan_en"
+
+# Picture of the fix alone: the synchronizer and the qualifier with every wire of the nets routed again
+# around them, drawn over the other signal wiring in grey. Chain 5's end inverter lies at the west edge,
+# outside this window.
+SENSOR_READY_FIX_AREA ?= 84 51 158 82
+SENSOR_READY_FIX_PICTURE ?= runs/016-sensor-ready.png
+SENSOR_READY_PICTURE_DIR = $(SENSOR_READY_BUILD)/picture
+
+# It reads the final DEF as it stands and does not bring the 1.3 build up to date.
+.PHONY: sensor-ready-fix-picture
+sensor-ready-fix-picture: eco/sensor_ready/fix_picture.py
+	@for input in $(SENSOR_READY_FINAL).def $(SENSOR_READY_BUILD)/eco/routed_nets.txt; do \
+	    test -s $$input || { echo "$$input is missing: make sensor-ready-final first"; exit 1; }; \
+	done
+	@mkdir -p $(SENSOR_READY_PICTURE_DIR)
+	$(GDS_TOOL) -r eco/sensor_ready/fix_picture.py -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    -rd def_file=$(SENSOR_READY_FINAL).def -rd nets=$(SENSOR_READY_BUILD)/eco/routed_nets.txt \
+	    -rd cells="$$(awk -F, '$$4 == "first_stage" || $$4 == "chain_flop" || $$4 == "logic" { print $$1 }' $(SENSOR_READY_USED) | tr '\n' ' ')" \
+	    -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(FLOW_SRAM_LEFS) $(FLOW_SENSOR_LEF)" \
+	    -rd area="$(SENSOR_READY_FIX_AREA)" -rd width=2400 -rd out=$(SENSOR_READY_FIX_PICTURE) \
+	    > $(SENSOR_READY_PICTURE_DIR)/fix.log 2>&1 || { tail -20 $(SENSOR_READY_PICTURE_DIR)/fix.log; exit 1; }
+	@grep '^fix picture' $(SENSOR_READY_PICTURE_DIR)/fix.log
