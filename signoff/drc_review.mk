@@ -34,10 +34,11 @@ $(DRC_REVIEW_OUT)/seed_%/report.json: | $(DRC_REVIEW_CONFIG)
 # Every seed started is written to $(DRC_REVIEW_OUT)/screen.log. The seeds kept then go into
 # DRC_REVIEW_SEEDS, and drc-review judges the coverage from their reports.
 DRC_SCREEN_SEEDS ?= 41-900
+DRC_SCREEN_OPTIONS ?=
 drc-review-screen: | $(DRC_REVIEW_CONFIG)
 	@mkdir -p $(DRC_REVIEW_OUT)
 	python3 signoff/drc_screen.py --config $(DRC_REVIEW_CONFIG) --out $(DRC_REVIEW_OUT) --seeds $(DRC_SCREEN_SEEDS) \
-	    --jobs $(DRC_REVIEW_JOBS)
+	    --jobs $(DRC_REVIEW_JOBS) $(DRC_SCREEN_OPTIONS)
 
 drc-review: $(DRC_REVIEW_REPORTS)
 	python3 checks/drc_windows.py --share $(DRC_REVIEW_SHARE) --unchecked $(DRC_REVIEW_OUT)/unchecked.txt \
@@ -67,3 +68,30 @@ drc-review-bad: $(DRC_REVIEW_OUT)/seed_$(DRC_REVIEW_FIRST)/report.json
 	test "$$(grep -c '^  ' $(DRC_REVIEW_BAD)/no_report.log)" -eq 1
 	grep -Eq '^  .*/no_report: no report\.json$$' $(DRC_REVIEW_BAD)/no_report.log
 	@echo "drc-review-bad: the coverage check fails on one seed alone and on a run without a report"
+
+# Review of release 1.4, the 1.2 GHz grade (run 021), in a folder of its own. The release run's drc folder
+# joins it as a hard-linked copy, so that a later sign-off run in the same folder does not change it.
+DRC_REVIEW_1G2_CONFIG = signoff/flexen_dba_1g2.toml
+DRC_REVIEW_1G2_OUT = build/drc_review_1.4
+DRC_REVIEW_1G2_RELEASE ?= build/signoff_release_1g2
+DRC_REVIEW_1G2_SEEDS ?= 1 2
+DRC_REVIEW_1G2 = DRC_REVIEW_CONFIG=$(DRC_REVIEW_1G2_CONFIG) DRC_REVIEW_OUT=$(DRC_REVIEW_1G2_OUT) \
+    DRC_REVIEW_SEEDS="$(DRC_REVIEW_1G2_SEEDS)" DRC_REVIEW_EXTRA=release=$(DRC_REVIEW_1G2_OUT)/release
+
+$(DRC_REVIEW_1G2_OUT)/release/report.json: $(DRC_REVIEW_1G2_RELEASE)/report.json
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -al $(DRC_REVIEW_1G2_RELEASE)/drc $(@D)/drc
+	cp $< $@
+
+.PHONY: drc-review-1.4 drc-review-1.4-bad drc-review-1.4-screen
+drc-review-1.4: $(DRC_REVIEW_1G2_OUT)/release/report.json
+	$(MAKE) drc-review $(DRC_REVIEW_1G2)
+
+drc-review-1.4-bad:
+	$(MAKE) drc-review-bad $(DRC_REVIEW_1G2)
+
+# At most two drc runs at a time: one kept run beside one screen, or two kept runs
+DRC_REVIEW_1G2_SCREEN ?= --decks 1 --screens 1
+drc-review-1.4-screen: $(DRC_REVIEW_1G2_OUT)/release/report.json
+	$(MAKE) drc-review-screen $(DRC_REVIEW_1G2) DRC_SCREEN_SEEDS=1-900 DRC_SCREEN_OPTIONS="$(DRC_REVIEW_1G2_SCREEN)"
