@@ -72,12 +72,14 @@ EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 # Reset inputs held for the proof's first cycles, as NAME: VALUE pairs (none by default, so that the
 # proof covers every power-up state)
 EQUIV_RESET ?=
+# Ticks for which a named reset is held, from the specification's longest minimum reset (32 clk cycles)
+EQUIV_RESET_CYCLES ?= 32
 EQUIV_BUDGET ?= 3600
 # The block's bank count; a top that wraps the block sets its own
 EQUIV_PARAMETERS ?= $(if $(SYNTH_TOP),,-G NUM_BANKS=$(NUM_BANKS))
 # Layout may swap cells to any flavour
 EQUIV_LIBS = $(call slow_libs,LVT RVT SLVT) $(MACRO_LIBS_SLOW)
-EQUIV_SETTINGS = $(SYNTH_VERSION) $(EQUIV_VERSION) $(NUM_BANKS) $(EQUIV_LIBS) $(EQUIV_BUDGET) $(EQUIV_HINTS) $(EQUIV_RESET)
+EQUIV_SETTINGS = $(SYNTH_VERSION) $(EQUIV_VERSION) $(NUM_BANKS) $(EQUIV_LIBS) $(EQUIV_BUDGET) $(EQUIV_HINTS) $(EQUIV_RESET) $(if $(EQUIV_RESET),$(EQUIV_RESET_CYCLES))
 
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/equiv.pass
@@ -108,7 +110,7 @@ $(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha $(SYNTH_NETLIST)
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'axi_clk', 'sensor_clk']"; \
 	  echo "constants: {scan_en: 0}"; \
-	  $(if $(EQUIV_RESET),echo "reset: {$(EQUIV_RESET)}";) \
+	  $(if $(EQUIV_RESET),echo "reset: {$(EQUIV_RESET)}"; echo "reset_cycles: $(EQUIV_RESET_CYCLES)";) \
 	  echo "control_rule: off"; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
 	  echo "threads: $(THREADS)"; \
