@@ -59,6 +59,7 @@ include signoff/drc_review.mk
 include flow/flexen_dba_1g2/grade.mk
 include flow/flexen_dba_1g2/bench.mk
 include flow/flexen_dba_1g2/spares.mk
+include flow/flexen_dba_1g2/clock_rule.mk
 include flow/flexen_dba_b4/b4.mk
 include flow/flexen_dba_b4/bench.mk
 
