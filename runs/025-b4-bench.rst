@@ -52,9 +52,9 @@ lines, in the copy that ``make b4-src`` patches, and nothing else.
      - 4
      - Unchanged, because the four-report rule stays at 4 banks (below).
 
-The grant edges come from a scratch probe on each bank's cycle-3 registers, in a copy of the bench that is not
-kept. The ``wrap`` run then needs nine report-first and eight grant-first trials in every bank, so only this
-one value passes it, and the run fails if the block's level-0 timing ever moves.
+The grant edges come from a scratch probe on each bank's cycle-3 registers, in a copy of the bench that is
+not kept. The ``wrap`` run then needs nine report-first and eight grant-first trials in every bank, so only
+this one value passes it, and the run fails if the block's level-0 timing ever moves.
 
 .. list-table:: Before and after
    :header-rows: 1
