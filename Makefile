@@ -86,9 +86,9 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 # start values, and must fail there with the reset drive of the 1.0 bench. The bench checks need no
 # layout, so `make -j3 ci` runs them beside the flow.
 .PHONY: ci ci-bench ci-early ci-equiv ci-nsr ci-nsr-layout ci-random-start ci-spare-layout ci-sensor-ready \
-    ci-sensor-ready-layout ci-grade ci-grade-layout ci-grade-frozen early
+    ci-sensor-ready-layout ci-grade ci-grade-layout ci-grade-frozen ci-b4 ci-b4-layout early
 ci: ci-bench ci-early ci-equiv check-floorplan check-route ci-nsr ci-nsr-layout ci-random-start ci-spare-layout \
-    ci-sensor-ready ci-sensor-ready-layout ci-grade ci-grade-layout ci-grade-frozen
+    ci-sensor-ready ci-sensor-ready-layout ci-grade ci-grade-layout ci-grade-frozen ci-b4 ci-b4-layout
 
 # Seeds of the 1.3 random-start runs in CI; the release run takes 20 or more
 CI_SENSOR_READY_SEEDS ?= 1 2 3 4 5
@@ -130,6 +130,27 @@ ci-grade-layout: ci-grade
 ci-grade-frozen: ci-grade-layout ci-sensor-ready-layout
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,placement,frozen,goals --out $(GRADE_BUILD)/signoff_frozen
 
+# Release 1.5, the 4-bank derivative: its bench at four banks with coverage and mutants and its random
+# starts; the proof of its reference netlist and its flow through detailed routing with the early
+# sign-off of the placed design, the floorplan and scan checks, router cleanliness and the proof of the
+# routed netlist against the RTL
+CI_B4_SEEDS ?= 1 2 3 4 5
+
+ci-b4: b4-src
+	$(MAKE) b4-bench-full
+	$(MAKE) b4-random-start B4_SEEDS="$(CI_B4_SEEDS)"
+
+# The derivative's sub-makes share its synthesis, so the proof of the reference netlist and the layout
+# follow it in turn
+ci-b4-layout: b4-src
+	$(MAKE) b4-synth
+	$(MAKE) b4-equiv
+	$(MAKE) b4-route
+	$(MAKE) b4-early
+	FLOW_CHECK_SPARE_LIST= $(MAKE) b4-check-floorplan B4_CHECK_STAGE=place
+	$(MAKE) b4-check-route
+	$(MAKE) b4-route-equiv
+
 ci-random-start: bench-random-start
 	$(MAKE) bench-random-start-bad
 	$(MAKE) bench-random-start-rule
@@ -170,6 +191,7 @@ signoff: final gds views
 	$(MAKE) sensor-ready-signoff
 	$(MAKE) check-release-1.3
 	$(MAKE) grade-signoff
+	$(MAKE) b4-signoff
 
 # The rebuilt 1.0 database is the released one: its GDS and netlist have the SHA-256 of the release run
 .PHONY: check-release-1.0
@@ -191,7 +213,10 @@ check-sensor-ir:
 
 checks: check-scan check-slvt check-clocks check-sensor-ir
 
-# Routed stage: no router violation and no negative slack that signoff/pending does not list
+# Routed stage: no router violation and no negative slack that signoff/pending does not list, under the
+# level's key prefix where it has one
+ROUTE_CLEAN_PREFIX ?=
+
 .PHONY: check-route
 check-route: route
-	tclsh checks/route_clean.tcl $(FLOW_BUILD)/route/route.log $(FLOW_BUILD)/route/route_drc.rpt signoff/pending
+	tclsh checks/route_clean.tcl $(FLOW_BUILD)/route/route.log $(FLOW_BUILD)/route/route_drc.rpt signoff/pending $(ROUTE_CLEAN_PREFIX)

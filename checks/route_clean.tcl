@@ -1,9 +1,9 @@
 # Routed stage: no router violation and no negative slack, unless signoff/pending lists it
-#   tclsh checks/route_clean.tcl ROUTE_LOG DRC_REPORT PENDING
+#   tclsh checks/route_clean.tcl ROUTE_LOG DRC_REPORT PENDING ?KEY_PREFIX?
 
-lassign $argv route_log drc_report pending_file
-if {[llength $argv] != 3} {
-    puts "FAIL route_clean usage: route_clean.tcl ROUTE_LOG DRC_REPORT PENDING"
+lassign $argv route_log drc_report pending_file prefix
+if {[llength $argv] ni {3 4}} {
+    puts "FAIL route_clean usage: route_clean.tcl ROUTE_LOG DRC_REPORT PENDING ?KEY_PREFIX?"
     exit 2
 }
 foreach file [list $route_log $drc_report] {
@@ -18,8 +18,12 @@ set pending {}
 if {[file exists $pending_file]} {
     set stream [open $pending_file]
     foreach line [split [read $stream] \n] {
-        if {[regexp {^\s*(route_drc|route_setup|route_hold)\s} $line -> key]} {
-            lappend pending $key
+        # A level of its own lists its misses under its prefix, such as b4_route_drc
+        if {[regexp {^\s*(\S+)\s} $line -> key] && [string range $key 0 [string length $prefix]-1] eq $prefix} {
+            set key [string range $key [string length $prefix] end]
+            if {$key in {route_drc route_setup route_hold}} {
+                lappend pending $key
+            }
         }
     }
     close $stream

@@ -402,6 +402,46 @@ the grade's limits.
      - ``size_ratio = 1.0`` in the limits of both grades.
      - ``signoff validate`` on both limits files and sign-off's size item on every level (run 019)
 
+Release 1.5 derivative
+----------------------
+
+The plan for the 4-bank derivative (doc/plan.rst, Release 1.5) and its limits were read against the
+requirements, the released RTL, bench, make files and run records, and the sign-off rules. The workload,
+the flooded bank, the select between stacked macros, the report latency, resets, the bench patch, the
+outline and macro packing, timing at 909 ps, the drop and CI time were worked through. The outline, the
+packing of contract over history with the estimate files in the channels, the select, the unchanged
+7-cycle report path, the identification value, the cell ceiling and the constraints held. Two cases
+failed, and each is fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The locked bench instantiates ``flexen_dba`` with no parameter, so setting ``BANKS`` alone leaves
+       the DUT at 8 banks. At 4 banks ``rpt_ready`` rises about 520 edges after reset, past
+       ``INIT_EDGE_LIMIT`` = 264, and the 4-bank sweep puts every ``wrap`` trial report-first against
+       ``COLLIDE_ACCEPT_EDGE`` = 281, so the grant-first trials fail.
+     - high
+     - A one-module top ``flexen_dba_b4`` at ``NUM_BANKS`` = 4, and a bench patch of the derivative's
+       own that changes exactly ``BANKS``, the DUT's module, ``INIT_EDGE_LIMIT`` (524) and
+       ``COLLIDE_ACCEPT_EDGE`` (533), each with its reason. The same-bank rule is unchanged.
+     - The twelve runs at 4 banks, ``wrap`` with 9 report-first and 8 grant-first trials in each bank
+       (run 025, ``make b4-bench``); 240 of 240 random-start runs
+   * - D2
+     - ``ci-grade-frozen`` needs the 1.3 final database, so dropping the 1.1 to 1.3 layout re-runs from CI
+       would still rebuild all three, and CI with the derivative might pass 60 minutes.
+     - medium
+     - If CI alone passes 60 minutes, the frozen releases' layout re-runs and the grade's frozen table
+       move to ``make signoff`` together, and CI keeps the grade's abstract check against the committed
+       1.3 LEF.
+     - ``.ci/run`` timed alone on a fresh clone with the derivative's steps (run 028)
+
 Findings on release 1.1
 -----------------------
 

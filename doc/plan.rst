@@ -698,3 +698,134 @@ above the leaves are routed at twice the spacing on M4 to M7, so that neighbours
 metal-only fix, couple less onto the trunks. The spare islands of 1.2 (44 islands of 14 RVT cells, every
 placed cell within 30 um of one) go in after the clock trees and before global routing, with each spare
 flop on the nearest ungated ``clk`` leaf. The grade's used-spare list is empty.
+
+Release 1.5: the 4-bank derivative
+----------------------------------
+
+Release 1.5 is a derivative of the block at four banks, ``flexen_dba_b4``, for a chip that needs the same
+function in less area. It is the function of release 1.3 at ``NUM_BANKS`` = 4, laid out anew in an outline
+of its own. Its top, rtl/flexen_dba_b4.sv, instantiates the block as ``u_dba`` with the 1.3 ports, and its
+views (netlist module, LEF macro, Liberty cell and GDS top cell) carry the name ``flexen_dba_b4``, so that a
+chip library can hold both blocks. ``IDENTIFIER`` reads 0xDBA0_0104. Ports, clocks, modes, constraints and
+the south pin order are those of 1.3, and every target of the requirements holds as for the 8-bank block.
+
+The derivative is a level of its own. Its sources are a copy of the frozen ones with the 1.1 and 1.3
+specification patches, its bench is the 1.3 bench with the derivative's bench patch (flow/flexen_dba_b4/
+bench.patch), and its layout scripts in flow/flexen_dba_b4 source the block's and the grade's where they
+serve. At four banks each bank holds 256 Alloc-IDs, and each of its three memories is two macros of one
+shape, selected by the top row address bit (``g_stack``), so there are still 33 macros.
+
+Trial synthesis
+~~~~~~~~~~~~~~~
+
+Synthesis at 909 ps with the block's settings (LVT and RVT, registers kept as written) gave 37,668 cells,
+9,322 of them registers, and 5,507.1 um2 of cells, with the layout estimate meeting the clock by 5 ps (run
+026). The 8-bank block of 1.3 takes 53,255 cells and 7,851.6 um2, so four banks save 29% of the cells and
+30% of their area. The macros keep 17,155 um2 with the sensor.
+
+Outline
+~~~~~~~
+
+The outline is the smallest 2:1 outline, in height steps of 2.7 um, that holds the cells and the macros at
+62% of the core. The core is the die less 0.864 um at each side and 1.08 um at the top and bottom.
+
+.. list-table:: Outlines around the derivative's, with 22,662 um2 of cells and macros
+   :header-rows: 1
+
+   * - Die (um)
+     - Core (um)
+     - Core area (um2)
+     - Utilization
+   * - 270.0 x 135.0
+     - 268.272 x 132.84
+     - 35,637
+     - 63.6%
+   * - 275.4 x 137.7
+     - 273.672 x 135.54
+     - 37,093
+     - 61.1%
+
+The derivative's outline is 275.4 x 137.7 um, 37,922.6 um2 of die, against 291.6 x 145.8 um for eight
+banks. At that step 45% of the width (123.93 um) and 60% of the height (82.62 um) fall on the site and row
+grid, so the sensor corner is exact.
+
+Floorplan
+~~~~~~~~~
+
+The 8-bank column of contract, history and estimate is 97.2 um tall and the south row of lists and maps
+42 um, 139.2 um in all, against a core of 135.54 um, so the macros are arranged anew. Each bank keeps its
+six macros together. Its two halves stand in two columns, contract over history, that face each other
+across the bank's channel, where the bank's pipeline and the select between the halves sit. Neighbouring
+banks stand back to back. Banks 0 and 1 lie west of the sensor and banks 2 and 3 east of it, with a free
+column of 37.1 um at the sensor, ring included.
+
+Heights. A column is 21.6 + 0.192 + 42.0 = 63.79 um and stands flush with the north core edge, so the
+histories end at 72.82 um. The south row of lists and map buffers is 42 um tall from the south core edge,
+which leaves a band of 29.7 um under the columns. A bank's two estimate files (33.6 um tall) stand back to
+back in the middle of its channel, half 0 facing west and half 1 east, into that band, with their tops
+3.24 um below the columns so that the cells of the channel reach the band on both sides of them.
+
+Widths. West of the sensor ring, less the macro halo, lie 117.07 um, which four columns (66.88 um) and one
+back-to-back gap (0.2 um) leave as two channels of 24.45 um. East of it lie 120.6 um, or two channels of
+26.22 um. Every SRAM pin edge lies on an M5 track. The south row's lists stand under the west columns and
+the map buffers under the east ones, each facing its column's channel, so every channel runs to the south
+edge. The burst profiles back onto map buffer 0 and face west to the map builder, and the report, map and
+frame-sync pins lie between the last list and the profiles, in the MAC order.
+
+.. list-table:: Macro places, lower-left corner in um
+   :header-rows: 1
+
+   * - Macros
+     - x
+     - y
+     - Orientation
+   * - bank 0 contract and history, halves 0 and 1
+     - 0.908, 42.060
+     - 115.008, 72.816
+     - MY, R0
+   * - bank 1 contract and history
+     - 58.988, 100.140
+     - 115.008, 72.816
+     - MY, R0
+   * - bank 2 contract and history
+     - 154.988, 197.916
+     - 115.008, 72.816
+     - MY, R0
+   * - bank 3 contract and history
+     - 214.844, 257.772
+     - 115.008, 72.816
+     - MY, R0
+   * - estimate files, banks 0 to 3, halves 0 and 1
+     - 21.372 and 29.956, 79.452 and 88.036, 176.316 and 184.948, 236.172 and 244.804
+     - 35.952
+     - R0, MY
+   * - active lists 0 to 3
+     - 0.908, 42.060, 58.988, 100.140
+     - 1.104
+     - MY, R0, MY, R0
+   * - map buffers 0 to 3
+     - 154.988, 197.916, 214.844, 257.772
+     - 1.104
+     - MY, R0, MY, R0
+   * - burst profiles
+     - 146.412
+     - 1.104
+     - R0
+   * - sensor
+     - 123.930
+     - 82.620
+     - R0
+
+The first placement (run 026) put no region above 57% against the 65% that the channels were sized for,
+and met the clock at SS within 28 ps (3% of the period) before the trees.
+
+Power grid, clocks, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative draws about the memory power of the block over 11% less area, so it takes the grade's
+denser grid: M5 straps every 2.16 um, M6 at 0.416 um, M7 at 0.544 um every 8.1 um, M8 and M9 as in the
+block. Placement and the first repair behind the trees take LVT at most, and SLVT is freed only for the
+cells of paths that still fail. Sixteen scan chains run by clock as in 1.3, with every synchronizer's first
+stage off them. The clock nets above the leaves are routed at double spacing, and the spare islands of 1.2
+go in before global routing with an empty used-spare list. The routed tree is trimmed once more on
+extracted wires, as in the grade.

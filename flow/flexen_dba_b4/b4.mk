@@ -29,7 +29,7 @@ B4_FINAL = $(B4_BUILD)/final/$(B4)
 B4_CHAINS = $(B4_BUILD)/place/scan_chains.txt
 
 # The block's flow exports its settings, so the sub-make names each of them that differs
-B4_MAKE = $(MAKE) DESIGN=$(B4) BUILD=$(B4_BUILD) NUM_BANKS=4 SYNTH_TOP=$(B4) RTL_LIST=$(B4_RTL_LIST) \
+B4_MAKE = $(MAKE) DESIGN=$(B4) BUILD=$(B4_BUILD) NUM_BANKS=4 SYNTH_TOP=$(B4) RTL_LIST=$(B4_RTL_LIST) ROUTE_CLEAN_PREFIX=b4_ \
     FLOW_BLOCK=$(B4) FLOW_BUILD=$(B4_BUILD) FLOW_NETLIST=$(B4_SYNTH_NETLIST) FLOW_ECO_DIR=$(B4_DIR)/eco \
     FUNC_SDC=$(B4_FUNC_SDC) FLOW_SDC=$(B4_FUNC_SDC) FLOW_SHIFT_SDC=$(B4_SHIFT_SDC) \
     SIGNOFF_CONFIG=$(B4_SIGNOFF_CONFIG) SIGNOFF_OUT=$(B4_SIGNOFF_OUT) \
@@ -108,6 +108,49 @@ B4_PICTURE ?= $(B4_BUILD)/picture/$(B4)_$(B4_PICTURE_STAGE).png
 b4-picture: $(B4_INPUTS)
 	FLOW_PICTURE_HIGHLIGHT='spare_*' $(B4_MAKE) picture FLOW_PICTURE_STAGE=$(B4_PICTURE_STAGE) FLOW_PICTURE_STYLE=floorplan \
 	    FLOW_PICTURE=$(abspath $(B4_PICTURE))
+
+# Spare list from the final database; no spare of the derivative is in use yet
+B4_VIEWS = $(B4_BUILD)/views
+B4_LIST = $(B4_VIEWS)/spare_cells.csv
+
+$(B4_LIST): $(B4_FINAL).odb $(FLOW_DIR)/setup.tcl $(B4_DIR)/config.tcl $(FLOW_DIR)/spare_list.tcl
+	@mkdir -p $(B4_VIEWS)/work
+	FLOW_BLOCK=$(B4) FLOW_BUILD=$(abspath $(B4_BUILD)) FLOW_STAGE_DIR=$(abspath $(B4_VIEWS))/work \
+	FLOW_VIEW_DIR=$(abspath $(B4_VIEWS)) FLOW_USED_SPARES= \
+	    $(PNR) $(FLOW_DIR)/spare_list.tcl > $(B4_VIEWS)/work/spare_list.log 2>&1 \
+	    || { tail -20 $(B4_VIEWS)/work/spare_list.log; rm -f $@; exit 1; }
+	@test -s $@
+
+# Own checks on the derivative's final database and sign-off run: scan shift, SLVT share, clock skew at
+# each corner, the sensor's pin drop, the drop of each rail against the specification's 2.5%, router
+# cleanliness, floorplan and pin order, and the spare islands
+B4_CHECK_DIR = $(B4_BUILD)/checks
+B4_SPARE_CHECKED = FLOW_BLOCK=$(B4) SPARE_CHECKED_DB=$(B4_FINAL).odb SPARE_CHECKED_LIST=$(B4_LIST) \
+    SPARE_CHECK_DIR=$(B4_CHECK_DIR)/spares
+
+.PHONY: b4-checks b4-signoff
+b4-checks: $(B4_LIST)
+	$(B4_MAKE) check-scan SCAN_DIR=$(B4_CHECK_DIR)/scan_shift SCAN_NETLIST=$(B4_FINAL).v \
+	    SCAN_CHAIN_LIST=$(B4_CHAINS) SCAN_SPARE_LIST=$(B4_LIST)
+	tclsh checks/slvt_share.tcl $(B4_FINAL).def
+	for corner in slow:SS typical:TT fast:FF; do \
+	    $(B4_MAKE) check-clocks CLOCK_CHECK_SIGNOFF=$(B4_SIGNOFF_OUT) \
+	        CLOCK_CHECK_CORNER=$${corner%:*} CLOCK_CHECK_SIGNOFF_CORNER=$${corner#*:} \
+	        CLOCK_CHECK_DIR=$(B4_CHECK_DIR)/skew_$${corner%:*} CLOCK_CHECK_WORK=$(B4_CHECK_DIR) || exit 1; \
+	done
+	tclsh checks/sensor_ir.tcl $(B4_SIGNOFF_OUT)/ir $(IR_SUPPLY_V) u_dba.u_sensor
+	tclsh checks/rail_ir.tcl $(B4_SIGNOFF_OUT)/ir $(IR_SUPPLY_V) 2.5 2.5
+	$(B4_MAKE) check-route
+	FLOW_CHECK_SPARE_LIST=$(abspath $(B4_LIST)) $(B4_MAKE) check-floorplan FLOW_CHECK_STAGE=final
+	$(MAKE) check-spares $(B4_SPARE_CHECKED)
+
+# Sign-off of the derivative: four-state reset and the directed S8 runs on the final netlist, the
+# sign-off run, the own checks
+b4-signoff: b4-gds
+	$(MAKE) b4-reset-sim B4_RESET_NETLIST=$(abspath $(B4_FINAL).v)
+	$(MAKE) b4-gate-bench B4_GATE_NETLIST=$(abspath $(B4_FINAL).v)
+	signoff run $(B4_SIGNOFF_CONFIG) --out $(B4_SIGNOFF_OUT)
+	$(MAKE) b4-checks
 
 else
 
