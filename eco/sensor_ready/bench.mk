@@ -17,12 +17,19 @@ SENSOR_READY_SYNTH_SDC = $(SENSOR_READY_BUILD)/constraints/$(DESIGN).func.sdc
 SENSOR_READY_MAKE = $(MAKE) BUILD=$(SENSOR_READY_BUILD) FLOW_BUILD=$(FLOW_BUILD) RTL_LIST=$(SENSOR_READY_RTL_LIST) \
     FUNC_SDC=$(SENSOR_READY_SYNTH_SDC)
 
+# Cell models of the gate-level runs, here and in the grade's bench: the kit's, with each flop's output
+# updated after every flop of the clock edge has sampled (models/cell_models.py). With the kit's flops
+# (GATE_FLOP_MODELS=kit) a flop fed from another through inverters alone can take that flop's new value
+# on the same edge, and the reference netlists fail the directed runs (run 022).
+GATE_FLOP_MODELS ?= nonblocking
+GATE_CELL_MODELS = python3 models/cell_models.py $(if $(filter kit,$(GATE_FLOP_MODELS)),--kit)
+
 # The sub-makes build in the release's folder and take only the rules of the main build
 ifneq ($(BUILD),$(SENSOR_READY_BUILD))
 
 .PHONY: sensor-ready-src sensor-ready-synth sensor-ready-equiv sensor-ready-equiv-direct sensor-ready-equiv-bad sensor-ready-bench \
-    sensor-ready-bench-1.2 sensor-ready-gate-bench sensor-ready-random-start sensor-ready-random-start-1.2 \
-    sensor-ready-reset-sim
+    sensor-ready-bench-1.2 sensor-ready-gate-bench sensor-ready-gate-bench-synth sensor-ready-gate-bench-bad \
+    sensor-ready-random-start sensor-ready-random-start-1.2 sensor-ready-reset-sim
 
 # Patched sources: the 1.1 patch, then this one, on a copy of the frozen sources
 SENSOR_READY_SRC_INPUTS = $(NSR_DIR)/spec.patch $(SENSOR_READY_DIR)/spec.patch design.json $(RTL_LIST) $(RTL_FILES) \
@@ -136,10 +143,9 @@ SENSOR_READY_RESET_NETLIST ?=
 sensor-ready-reset-sim: $(SENSOR_READY_SRC)/design.json
 	$(SENSOR_READY_MAKE) reset-sim $(if $(SENSOR_READY_RESET_NETLIST),RESET_NETLIST=$(abspath $(SENSOR_READY_RESET_NETLIST)))
 
-# One bench run on a netlist with the kit's cell models, from zero, all-ones and random start values:
-# by default sensor_resets, the directed cases of review case S8 that the resets run also takes, since
-# the whole resets run takes hours at gate level. The run sets the sensor's toggle to 1 through the
-# ports (one code), so it needs no access inside the netlist.
+# One bench run on a netlist with the cell models above, from zero, all-ones and random start values:
+# by default sensor_resets, the directed cases of review case S8 that the resets run also takes. The run
+# sets the sensor's toggle to 1 through the ports (one code), so it needs no access inside the netlist.
 SENSOR_READY_GATE_NETLIST ?= $(SENSOR_READY_SYNTH_NETLIST)
 SENSOR_READY_GATE_RUN ?= sensor_resets
 SENSOR_READY_GATE_STARTS ?= 0 1 2
@@ -148,12 +154,7 @@ SENSOR_READY_GATE_TIMEOUT ?= 1800
 
 sensor-ready-gate-bench: $(SENSOR_READY_GATE_NETLIST) $(SENSOR_READY_SRC)/design.json
 	rm -rf $(SENSOR_READY_GATE_DIR)
-	mkdir -p $(SENSOR_READY_GATE_DIR)/cells
-	for model in $(CELL_MODELS) $(PHYSICAL_CELL_MODELS); do \
-	    cp $$model $(SENSOR_READY_GATE_DIR)/cells/; \
-	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(SENSOR_READY_GATE_DIR)/cells/L_$$(basename $$model); \
-	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(SENSOR_READY_GATE_DIR)/cells/SL_$$(basename $$model); \
-	done
+	$(GATE_CELL_MODELS) $(SENSOR_READY_GATE_DIR)/cells $(CELL_MODELS) $(PHYSICAL_CELL_MODELS)
 	verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
 	    --Mdir $(SENSOR_READY_GATE_DIR)/obj --prefix Vbench -o bench --top-module flexen_dba_tb \
@@ -175,5 +176,21 @@ sensor-ready-gate-bench: $(SENSOR_READY_GATE_NETLIST) $(SENSOR_READY_SRC)/design
 	    fi; \
 	done; \
 	test $$failed -eq 0
+
+# The directed runs on the reference netlist, which sign-off of 1.3 takes beside the final netlist's
+sensor-ready-gate-bench-synth: $(SENSOR_READY_SYNTH_NETLIST) $(SENSOR_READY_SRC)/design.json
+	$(MAKE) sensor-ready-gate-bench SENSOR_READY_GATE_NETLIST=$(SENSOR_READY_SYNTH_NETLIST)
+
+# Bad input: the 1.1 reference netlist, whose function 1.2 keeps, must fail the directed runs as the 1.2
+# RTL does, on SENSOR_CODE after all three resets with the toggle at 1
+SENSOR_READY_GATE_BAD_DIR = $(SENSOR_READY_BUILD)/gate_bench/bad
+
+sensor-ready-gate-bench-bad: $(NSR_SYNTH_NETLIST) $(SENSOR_READY_SRC)/design.json
+	@mkdir -p $(dir $(SENSOR_READY_GATE_BAD_DIR))
+	-$(MAKE) sensor-ready-gate-bench SENSOR_READY_GATE_NETLIST=$(NSR_SYNTH_NETLIST) SENSOR_READY_GATE_STARTS=0 \
+	    SENSOR_READY_GATE_DIR=$(SENSOR_READY_GATE_BAD_DIR) > $(SENSOR_READY_GATE_BAD_DIR).log 2>&1
+	grep '^FAIL $(SENSOR_READY_GATE_RUN), start values 0' $(SENSOR_READY_GATE_BAD_DIR).log
+	grep -m1 '^ERROR .*all three with the toggle at 1: SENSOR_CODE reads [0-9a-f]*, expected 00000000' \
+	    $(SENSOR_READY_GATE_BAD_DIR)/$(SENSOR_READY_GATE_RUN).start0.log
 
 endif

@@ -176,12 +176,14 @@ sensor-ready-checks: $(SENSOR_READY_FINAL).odb $(SENSOR_READY_FINAL).v $(SENSOR_
 sensor-ready-base: $(SENSOR_READY_BASE_DB)
 	$(MAKE) check-release-1.2
 
-# Sign-off of release 1.3: four-state reset on the ECO netlist, the sign-off run, the own checks
+# Sign-off of release 1.3: four-state reset on the ECO netlist, the directed S8 runs on the reference
+# netlist, the sign-off run, the own checks
 # The sign-off configuration reads the patched sources and the reference synthesis, so they are built first.
 sensor-ready-signoff: $(SENSOR_READY_FINAL).odb $(SENSOR_READY_FINAL).gds sensor-ready-views $(SENSOR_READY_SRC)/design.json \
     $(SENSOR_READY_SYNTH_NETLIST)
 	$(MAKE) reset-sim RESET_NETLIST=$(abspath $(SENSOR_READY_FINAL).v) \
 	    RESET_DIR=$(SENSOR_READY_BUILD)/reset_sim/$(DESIGN)
+	$(MAKE) sensor-ready-gate-bench-synth
 	signoff run $(SENSOR_READY_SIGNOFF_CONFIG)
 	$(MAKE) sensor-ready-checks
 

@@ -3,7 +3,8 @@
 # The sub-make builds in the grade's folder and takes only the rules of the main build
 ifneq ($(BUILD),$(GRADE_BUILD))
 
-.PHONY: grade-bench grade-random-start grade-equiv grade-equiv-bad grade-gate-bench grade-reset-sim
+.PHONY: grade-bench grade-random-start grade-equiv grade-equiv-bad grade-gate-bench grade-gate-bench-synth \
+    grade-gate-bench-bad grade-reset-sim
 
 # The bench's runs take the period of the grade's first clock, as sign-off passes it
 GRADE_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(GRADE_SRC)/design.json"))["clocks"][0]["period_ns"])')
@@ -44,9 +45,10 @@ GRADE_RESET_NETLIST ?=
 grade-reset-sim: $(GRADE_SRC)/design.json
 	$(GRADE_MAKE) reset-sim $(if $(GRADE_RESET_NETLIST),RESET_NETLIST=$(abspath $(GRADE_RESET_NETLIST)))
 
-# The directed run of review case S8 on a netlist of the grade with the kit's cell models, from zero,
-# all-ones and random start values, as release 1.3 runs it. The reference synthesis is the default,
-# and the final netlist can be named once the layout has written it.
+# The directed run of review case S8 on a netlist of the grade with the cell models of the 1.3 gate
+# runs (eco/sensor_ready/bench.mk), from zero, all-ones and random start values, as release 1.3 runs it.
+# The reference synthesis is the default, and the final netlist can be named once the layout has
+# written it.
 GRADE_GATE_NETLIST ?= $(GRADE_SYNTH_NETLIST)
 GRADE_GATE_RUN ?= sensor_resets
 GRADE_GATE_STARTS ?= 0 1 2
@@ -58,12 +60,7 @@ GRADE_GATE_INPUT = $(if $(filter $(GRADE_SYNTH_NETLIST),$(GRADE_GATE_NETLIST)),g
 
 grade-gate-bench: $(GRADE_GATE_INPUT) $(GRADE_SRC)/design.json
 	rm -rf $(GRADE_GATE_DIR)
-	mkdir -p $(GRADE_GATE_DIR)/cells
-	for model in $(CELL_MODELS) $(PHYSICAL_CELL_MODELS); do \
-	    cp $$model $(GRADE_GATE_DIR)/cells/; \
-	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(GRADE_GATE_DIR)/cells/L_$$(basename $$model); \
-	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(GRADE_GATE_DIR)/cells/SL_$$(basename $$model); \
-	done
+	$(GATE_CELL_MODELS) $(GRADE_GATE_DIR)/cells $(CELL_MODELS) $(PHYSICAL_CELL_MODELS)
 	verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
 	    --Mdir $(GRADE_GATE_DIR)/obj --prefix Vbench -o bench --top-module flexen_dba_tb \
@@ -85,5 +82,22 @@ grade-gate-bench: $(GRADE_GATE_INPUT) $(GRADE_SRC)/design.json
 	    fi; \
 	done; \
 	test $$failed -eq 0
+
+# The directed runs on the reference synthesis, which the grade's sign-off takes beside the final netlist's
+grade-gate-bench-synth: grade-synth $(GRADE_SRC)/design.json
+	$(MAKE) grade-gate-bench GRADE_GATE_NETLIST=$(GRADE_SYNTH_NETLIST)
+
+# Bad input: a netlist without the 1.3 fix, by default the 1.1 reference netlist, must fail the directed
+# runs at the grade's period, on SENSOR_CODE after all three resets with the toggle at 1
+GRADE_GATE_BAD_NETLIST ?= $(NSR_SYNTH_NETLIST)
+GRADE_GATE_BAD_DIR = $(GRADE_BUILD)/gate_bench/bad
+
+grade-gate-bench-bad: $(GRADE_GATE_BAD_NETLIST) $(GRADE_SRC)/design.json
+	@mkdir -p $(dir $(GRADE_GATE_BAD_DIR))
+	-$(MAKE) grade-gate-bench GRADE_GATE_NETLIST=$(GRADE_GATE_BAD_NETLIST) GRADE_GATE_STARTS=0 \
+	    GRADE_GATE_DIR=$(GRADE_GATE_BAD_DIR) > $(GRADE_GATE_BAD_DIR).log 2>&1
+	grep '^FAIL $(GRADE_GATE_RUN), start values 0' $(GRADE_GATE_BAD_DIR).log
+	grep -m1 '^ERROR .*all three with the toggle at 1: SENSOR_CODE reads [0-9a-f]*, expected 00000000' \
+	    $(GRADE_GATE_BAD_DIR)/$(GRADE_GATE_RUN).start0.log
 
 endif

@@ -184,11 +184,12 @@ grade-checks: grade-views
 	FLOW_CHECK_SPARE_LIST=$(abspath $(GRADE_LIST)) $(GRADE_MAKE) check-floorplan FLOW_CHECK_STAGE=final
 	$(MAKE) grade-check-spares grade-check-spares-bad
 
-# Sign-off of the grade: four-state reset on the final netlist, the directed S8 runs on it, the
-# sign-off run, the own checks
+# Sign-off of the grade: four-state reset on the final netlist, the directed S8 runs on it and on the
+# reference synthesis, the sign-off run, the own checks
 grade-signoff: grade-views grade-synth
 	$(MAKE) grade-reset-sim GRADE_RESET_NETLIST=$(abspath $(GRADE_FINAL).v)
 	$(MAKE) grade-gate-bench GRADE_GATE_NETLIST=$(abspath $(GRADE_FINAL).v)
+	$(MAKE) grade-gate-bench-synth
 	signoff run $(GRADE_SIGNOFF_CONFIG)
 	$(MAKE) grade-checks
 
