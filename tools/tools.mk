@@ -158,6 +158,8 @@ SCAN_CHAIN_LIST ?= $(FLOW_BUILD)/place/scan_chains.txt
 SCAN_SPARE_LIST ?=
 SCAN_DIR = $(BUILD)/checks/scan_shift
 SCAN_TIMEOUT ?= 3600
+# A top that wraps the block takes a copy of the shift bench that instantiates it
+SCAN_BENCH ?= tb/scan_shift_tb.sv
 
 .PHONY: check-scan
 check-scan:
@@ -170,7 +172,7 @@ check-scan:
 	done
 	tclsh checks/scan_chains.tcl $(SCAN_CHAIN_LIST) $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains.hex $(SCAN_SPARE_LIST); rules=$$?; \
 	timeout $(SCAN_TIMEOUT) $(SIM) $(SCAN_NETLIST) -nospecify $$(printf -- '-v %s ' $(SCAN_DIR)/cells/*.v) \
-	    $(MACRO_MODELS) tb/scan_shift_tb.sv --top scan_shift_tb --seed 1 +chains=$(SCAN_DIR)/scan_chains.hex \
+	    $(MACRO_MODELS) $(SCAN_BENCH) --top scan_shift_tb --seed 1 +chains=$(SCAN_DIR)/scan_chains.hex \
 	    > $(SCAN_DIR)/sim.log 2>&1; shift=$$?; \
 	grep -E 'PASS scan_shift|FAIL scan_shift|^chain [0-9]+:' $(SCAN_DIR)/sim.log || tail -5 $(SCAN_DIR)/sim.log; \
 	test $$rules -eq 0 && test $$shift -eq 0 && grep -q '^PASS scan_shift' $(SCAN_DIR)/sim.log
