@@ -65,10 +65,32 @@ S8, which release 1.3 claims to hold "whatever the order and overlap of the thre
 proof would therefore be a weaker claim than the two-step proof, whose first step compares every power-up
 state of the netlist with the RTL, and it could not replace that proof for S8.
 
+The fourth attempt
+------------------
+
+The proof's recipe then gained the count (``EQUIV_RESET_CYCLES``, 32 ticks, the longest of the
+specification's minimum reset lengths, commit be3298a), and the same target ran once more with nothing else
+changed: 4 threads at a lower priority, a budget of 3,600 s, beside other work on the machine. It ended
+after 2,812 s of search with no answer (the checker's exit code 2): it found no relation between the
+registers, 766 registers had no partner, and 6,799 registers of the RTL stayed unknown after the reset.
+The checker suggests that the proof may hold if registers that the reset leaves unset are chosen after it,
+which would weaken the claim further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Reset
+     - Time
+     - Result
+   * - run 024, fourth
+     - all three at 0 for 32 ticks
+     - 2,812 s of search
+     - no answer, no relation between the registers
+
 What is open
 ------------
 
-The direct proof stays without an answer, and the two-step proof stands for release 1.3. A fourth attempt
-needs the job to name the reset's length, and the specification's minimum lengths (32 ``clk``, 16
-``axi_clk`` and 4 ``sensor_clk`` cycles, doc/interface.rst, section Resets) are the natural count. That is
-a change to the proof's recipe in tools/tools.mk, which this run did not make.
+The direct proof stays without an answer after four attempts, and the two-step proof stands for release
+1.3: the reference netlist is proved equal to the patched RTL from every power-up state, and sign-off's
+equiv check proves the layout equal to the reference netlist.

@@ -20,3 +20,9 @@ run,date,state,stage_reached,wns_ps,tns_ps,worst_hold_ps,global_route_overflow,r
 018-grade-1g2,2026-12-25,working checkout 88f7d4a to 862281b (grade flexen_dba_1g2 at 833 ps),whole sign-off --record after the ECO clock trim,19.2,0,10.3,0,0,63532,9743,65.1,3533,27.2,whole sign-off,SIGNOFF PASS (30 checks) on the third layout; first layout failed drc M7.W.2 (42 markers from 0.672 um M7 straps); second passed sign-off with clk skew 42.45 ps over the own bar of 30; ECO trim on extracted wires added 156 cells; SLVT 0.1%; drop 1.97%/1.78%
 019-release-1.4,2026-12-25,clean clone of c7d7dca (release 1.4),make signoff (1.0 1.1 1.2 1.3 and the grade) and --release on the grade,19.2,0,10.3,0,0,63532,9743,65.1,3533,27.2,whole sign-off,SIGNOFF PASS for five configurations; 1.0 to 1.3 GDS and netlist equal to their records; grade equal to run 018; --release PASS on the byte-equal development build; CI 3039 s beside this run (not alone)
 020-ci-alone,2026-12-25,clean clone of edf3e42 (release 1.4 with the 1.5 lock),.ci/run alone with an empty HOME,,,,,,,,,,,CI,rc 0 in 1997 s with nothing else running; the grade's steps add about 200 s to run 017's 1795 s
+022-gate-level-synthesis,2026-12-25,working checkout on edf3e42 (reference netlists of 1.3 and the grade),gate-level bench,,,,,,,,,,,bench only,sensor_resets 6 of 6 fail with the kit's flop models and 6 of 6 pass with nonblocking flop outputs; final netlists 6 of 6 pass; all 12 bench runs pass on both reference netlists; 1.1 reference netlist fails as the 1.2 RTL
+023-clock-rule,2026-12-25,7504f72 on the release 1.4 and 1.3 final DEFs,check of final DEF,,,,,,,,,,,own check,99.70% of 8772 um trunk wire on M4-M7 at double spacing (bar 99%); taper 25.9 um over clock gate pins; 72 trim nets without the rule and none on M4-M7; coupling 0.0390 against 1.3's 0.0480 fF/um
+024-direct-proof-1.3,2026-12-25,2ee7bd2 and be3298a on the 1.3 stage netlist,direct proof with the three resets named,,,,,,,,,,,proof,third attempt refused at once (no reset length in the job); fourth with 32 reset ticks no answer after 2812 s (no relation between the registers); two-step proof stands
+025-b4-bench,2026-12-25,derivative RTL with bench.patch 37a7d7f,bench coverage mutants random-start,,,,,,,,,,,sign-off function group,4 banks: 12 of 12 runs; map 3419 stall 0 flood 5901 (limit 8000) so no throughput change; 240 of 240 random starts; S8 and reset runs pass on RTL; mutants 26 of 30 and 19 of 20
+026-b4-floorplan,2026-12-25,working checkout 870e470 to 63ab070 (derivative),placement,-27.7,,,,,37668,5507,61.1,,,placed estimate at SS,trial synthesis 37668 cells 5507 um2; outline 275.4 x 137.7 um; regions at most 56.5% against 65%; bank loop -27.7 ps and contract read -3.9 ps placed
+027-b4-first-pass,2026-12-25,working checkout f8c6a67 (derivative),whole sign-off --record,22.3,0,10.9,0,3,46278,6959,65.4,2907,20.6,whole sign-off,SIGNOFF FAIL on the record check's own pending row only (removed) and routing open: 3 M5 end-of-line markers at a half-0 estimate file's write-mask ties; own checks pass; 227.1 mW; drop 1.79%/1.77%; sensor 0.37%; SLVT 0.1%

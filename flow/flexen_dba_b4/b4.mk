@@ -131,7 +131,7 @@ B4_SPARE_CHECKED = FLOW_BLOCK=$(B4) SPARE_CHECKED_DB=$(B4_FINAL).odb SPARE_CHECK
 .PHONY: b4-checks b4-signoff
 b4-checks: $(B4_LIST)
 	$(B4_MAKE) check-scan SCAN_DIR=$(B4_CHECK_DIR)/scan_shift SCAN_NETLIST=$(B4_FINAL).v \
-	    SCAN_CHAIN_LIST=$(B4_CHAINS) SCAN_SPARE_LIST=$(B4_LIST)
+	    SCAN_CHAIN_LIST=$(B4_CHAINS) SCAN_SPARE_LIST=$(B4_LIST) SCAN_BENCH=$(B4_SRC)/tb/scan_shift_tb.sv
 	tclsh checks/slvt_share.tcl $(B4_FINAL).def
 	for corner in slow:SS typical:TT fast:FF; do \
 	    $(B4_MAKE) check-clocks CLOCK_CHECK_SIGNOFF=$(B4_SIGNOFF_OUT) \
@@ -144,11 +144,12 @@ b4-checks: $(B4_LIST)
 	FLOW_CHECK_SPARE_LIST=$(abspath $(B4_LIST)) $(B4_MAKE) check-floorplan FLOW_CHECK_STAGE=final
 	$(MAKE) check-spares $(B4_SPARE_CHECKED)
 
-# Sign-off of the derivative: four-state reset and the directed S8 runs on the final netlist, the
-# sign-off run, the own checks
+# Sign-off of the derivative: four-state reset and the directed S8 runs on the final netlist, the same
+# runs on the reference netlist, the sign-off run, the own checks
 b4-signoff: b4-gds
 	$(MAKE) b4-reset-sim B4_RESET_NETLIST=$(abspath $(B4_FINAL).v)
 	$(MAKE) b4-gate-bench B4_GATE_NETLIST=$(abspath $(B4_FINAL).v)
+	$(MAKE) b4-gate-bench-synth
 	signoff run $(B4_SIGNOFF_CONFIG) --out $(B4_SIGNOFF_OUT)
 	$(MAKE) b4-checks
 

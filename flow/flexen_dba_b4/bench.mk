@@ -3,7 +3,7 @@
 # The sub-make builds in the derivative's folder and takes only the rules of the main build
 ifneq ($(BUILD),$(B4_BUILD))
 
-.PHONY: b4-bench b4-bench-full b4-random-start b4-equiv b4-reset-sim b4-gate-bench b4-sensor-resets
+.PHONY: b4-bench b4-bench-full b4-random-start b4-equiv b4-reset-sim b4-gate-bench b4-gate-bench-synth b4-sensor-resets
 
 # The derivative's bench on its RTL, sign-off's design and bench checks
 B4_BENCH_CORES ?= 4
@@ -34,9 +34,9 @@ B4_RESET_NETLIST ?=
 b4-reset-sim: $(B4_SRC)/design.json
 	$(B4_MAKE) reset-sim $(if $(B4_RESET_NETLIST),RESET_NETLIST=$(abspath $(B4_RESET_NETLIST)))
 
-# The directed runs of review case S8 on a netlist with the kit's cell models, from zero, all-ones and
-# random start values, as release 1.3 runs them. The final netlist is the default once the layout has
-# written it, and the reference synthesis before that.
+# The directed runs of review case S8 on a netlist with the cell models of the 1.3 gate runs, from zero,
+# all-ones and random start values, as release 1.3 runs them. The final netlist is the default once the
+# layout has written it, and the reference synthesis before that.
 B4_GATE_NETLIST ?= $(if $(wildcard $(B4_FINAL).v),$(B4_FINAL).v,$(B4_SYNTH_NETLIST))
 B4_GATE_SOURCES = $(B4_GATE_NETLIST)
 B4_GATE_RUN ?= sensor_resets
@@ -49,12 +49,7 @@ B4_GATE_INPUT = $(if $(filter $(B4_SYNTH_NETLIST),$(B4_GATE_NETLIST)),b4-synth,$
 
 b4-gate-bench: $(B4_GATE_INPUT) $(B4_SRC)/design.json
 	rm -rf $(B4_GATE_DIR)
-	mkdir -p $(B4_GATE_DIR)/cells
-	for model in $(CELL_MODELS) $(PHYSICAL_CELL_MODELS); do \
-	    cp $$model $(B4_GATE_DIR)/cells/; \
-	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(B4_GATE_DIR)/cells/L_$$(basename $$model); \
-	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(B4_GATE_DIR)/cells/SL_$$(basename $$model); \
-	done
+	$(GATE_CELL_MODELS) $(B4_GATE_DIR)/cells $(CELL_MODELS) $(PHYSICAL_CELL_MODELS)
 	verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
 	    --Mdir $(B4_GATE_DIR)/obj --prefix Vbench -o bench --top-module flexen_dba_tb \
@@ -76,6 +71,11 @@ b4-gate-bench: $(B4_GATE_INPUT) $(B4_SRC)/design.json
 	    fi; \
 	done; \
 	test $$failed -eq 0
+
+# The directed runs on the reference synthesis, which the derivative's sign-off takes beside the final
+# netlist's
+b4-gate-bench-synth: b4-synth $(B4_SRC)/design.json
+	$(MAKE) b4-gate-bench B4_GATE_NETLIST=$(B4_SYNTH_NETLIST)
 
 # The same directed runs on the derivative's RTL, whose clock gates take the kit's cell models
 b4-sensor-resets: $(B4_SRC)/design.json

@@ -6,7 +6,8 @@ in four levels (fixed, assured, non-assured, best effort) with weighted round ro
 contract's maximum as a cap, and streams the bandwidth map to the PON MAC as 64-bit allocation structures with
 start times, burst overhead and HEC. It is one flat ASAP7 block, `flexen_dba`, at 1.1 GHz, with 33 SRAM macros
 and a thermal and voltage sensor macro, and since release 1.4 also a 1.2 GHz grade of the same block,
-`flexen_dba_1g2`, that takes the same slot. The chip places eight copies.
+`flexen_dba_1g2`, that takes the same slot. The chip places eight copies. Release 1.5, in progress, adds
+`flexen_dba_b4`, the same function at four banks in a smaller outline of its own.
 
 ![flexen_dba floorplan](doc/flexen_dba.png)
 
@@ -17,6 +18,61 @@ and frame-sync pins in yellow on the south edge and the west-edge pins in cyan. 
 it (`make doc-picture` draws release 1.0's).
 
 ## Status
+
+### Release 1.5, the 4-bank derivative (in progress, not signed off)
+
+![flexen_dba_b4 floorplan](doc/flexen_dba_b4.png)
+
+The derivative's first full pass with wiring hidden, drawn as the pictures above (`make b4-picture
+B4_PICTURE_STAGE=final`): each bank's contract and history halves in two columns facing its channel, its
+two estimate files back to back in that channel, the active lists and map buffers along the south edge,
+the sensor at 45% and 60% in its ring, and the 44 spare islands in green.
+
+`flexen_dba_b4` is the function of release 1.3 at `NUM_BANKS` = 4 (doc/plan.rst, section Release 1.5): a
+one-module top, rtl/flexen_dba_b4.sv, instantiates the block at four banks with the 1.3 ports, and its
+views carry the top's name. `IDENTIFIER` reads 0xDBA0_0104. Its bench is the 1.3 bench with the derivative's
+patch (flow/flexen_dba_b4/bench.patch), which changes the bank count, the DUT's module, the initialization
+bound and the `wrap` run's timing, each for a stated reason (review case D1, run 025). The outline is fixed
+at 275.4 x 137.7 um (37,922.6 um2 of die), the smallest 2:1 outline on the 2.7 um step that holds the
+trial synthesis (37,668 cells, 5,507.1 um2) and the macros at 62%: 61.1% at the floorplan (run 026). The
+first full pass (run 027, on commit f8c6a67) went through routing, GDS and a whole sign-off: 27 checks pass,
+routing stays open on three router markers listed in signoff/pending, and every own check passes. The
+figures below are run 027's unless the row names run 025 or 026. Closure of the last markers, the views,
+the integration notes and the release are the next work.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| core clock, setup slack at SS with 5% OCV | 909 ps, >= 0 | +22.3 ps; worst class the south inputs | run 027, sign-off slack |
+| hold slack, SS and FF, both modes | >= 0 | +10.9 ps | run 027, sign-off slack |
+| AXI4-Lite clock, sensor clock, scan shift | 1,818 ps, 20 ns, 10 ns | met in both modes | run 027, sign-off slack |
+| port budgets (410/365 ps south, 910 ps AXI) | as for 1.3 | met | run 027, sign-off sdc and clocks |
+| map complete after frame_sync; report stalls | <= 8,000 cycles; 0 | 3,419 and 5,901 (one bank flooded); 0 | run 025, sign-off goals |
+| bench | the 1.3 bench at 4 banks, twelve runs | pass; 240 of 240 random-start runs; directed S8 runs pass on RTL and the final netlist | runs 025 and 027 |
+| coverage, mutants | >= 90%; 26/30 and 14/20 | 99.48% and 98.67%; 26/30 and 19/20 | run 025, sign-off coverage and mutants |
+| trial synthesis | about 38,000 cells (plan) | 37,668 cells, 5,507.1 um2 | run 026 |
+| outline and starting utilization | smallest 2:1 outline at or under 62% | 275.4 x 137.7 um, 61.1% (one step smaller 63.6%); 65.4% placed with spares | runs 026 and 027, floorplan check |
+| SLVT share | <= 32% | 0.1% (63 of 46,278 cells) | run 027, checks/slvt_share.tcl |
+| static IR drop at SS, each rail | <= 2.5% | VDD 1.79%, VSS 1.77% | run 027, sign-off ir and checks/rail_ir.tcl |
+| IR drop at the sensor's pins | <= 2.5% | 0.37% | run 027, checks/sensor_ir.tcl |
+| power at the workload, SS | | 227.1 mW (4.4 mW leakage; memories and sensor 216.0 mW, estimates) | run 027, sign-off power |
+| clock skew and latency | | clk 20.6 ps by sign-off, 13.5 ps by the own check at SS; mean register arrival 401 ps | run 027 |
+| scan | 16 chains by clock | 16 chains shift, 11,169 bits compared; synchronizer first stages and 88 spare flops off the chains | run 027, `make b4-checks` |
+| spare islands | every placed cell within 30 um of one | 44 islands of 14 cells, worst reach 25.1 um | run 027, checks/spare_cells.tcl |
+| floorplan, pins, sensor ring | the block's rules | 20 of 20 items | run 027, floorplan check |
+| DRC, LVS | clean | pass; DRC on sign-off's 90 of 450 windows | run 027 |
+| routing | clean | 3 M5 end-of-line markers at one estimate file's write-mask ties (listed) | run 027, sign-off routing |
+| equivalence | proved | reference and routed netlists equal to the derivative's RTL; the layout to the reference netlist | run 027, `make b4-equiv`, `b4-route-equiv`, sign-off equiv |
+
+Open for the derivative:
+
+- Routing: three M5 end-of-line markers at the west pin edge of bank 0's half-0 estimate file, between the
+  tie nets of neighbouring write-mask pins (four at the route stage, in banks 0 and 2). Moving the tie cells
+  and moving the pin edges between M5 straps did not clear them, and the cause is not found (run 027).
+- The flood run lists 128 of the flooded bank's 256 Alloc-IDs, so the plan's worst case at 4 banks (about
+  8,900 cycles with every Alloc-ID of that bank in every level) is not run by any bench (run 025).
+- Five mutants survive at 4 banks (10, 15, 28, 30 and 102 of the control set), none shown by any run; read,
+  not proved (run 025).
+- Views, integration notes, the DRC review beyond sign-off's windows and `--release` are not done.
 
 ### Release 1.4, the 1.2 GHz grade
 
@@ -52,7 +108,7 @@ RTL change of its own. `.ci/run` with an empty HOME passed alone on the machine 
 | ports, pins, pin order, outline and M9 against 1.3 | unchanged | 0 changes each; the abstract's 292 signal pins and outline equal to 1.3's | run 018, sign-off frozen, `make grade-check-lef` |
 | clock skew and latency | | clk 27.2 ps at SS (own check's bar 30 ps), mean clk latency 414.3 ps (1.3: 361.3 ps) | run 018, checks/clock_skew.tcl on extracted parasitics |
 | map complete after frame_sync; report stalls | <= 8,000 cycles; 0 | 3,028 and 3,993 (one bank flooded); 0 | run 018, bench at 833 ps |
-| bench | the locked bench, twelve runs | pass at 833 ps; 240 of 240 random-start runs; directed S8 runs pass on the final netlist from start values 0, 1 and 2 | run 018, sign-off bench, `make grade-random-start`, `grade-gate-bench` |
+| bench | the locked bench, twelve runs | pass at 833 ps; 240 of 240 random-start runs; directed S8 runs pass on the final netlist from start values 0, 1 and 2, and on the reference netlist (run 022) | run 018, sign-off bench, `make grade-random-start`, `grade-gate-bench`, `grade-gate-bench-synth` |
 | equivalence | proved | reference and routed netlists equal to the grade's RTL; the layout to the reference netlist | run 018, `make grade-equiv`, `grade-route-equiv`, sign-off equiv |
 | scan | 16 chains by clock | 16 chains shift, 16,385 bits compared; 88 spare flops and every synchronizer's first stage, `u_sensor_ready_sync`'s included, off the chains | run 018, `make grade-checks` |
 | spare islands | every placed cell within 30 um of one | 44 islands of 14 cells, worst reach 28.9 um; none used | run 018, checks/spare_cells.tcl |
@@ -157,9 +213,10 @@ Open: none of the targets.
 - S8 stays a listed miss of releases 1.0 to 1.2, whose blocks need `axi_rst_n` released no earlier than
   `sensor_rst_n` at power-on (doc/integration.rst, section Resets; every random-start run passes under that
   rule, run 015).
-- The direct proof of the 1.3 stage's netlist against the patched RTL gave no answer within its budget,
-  twice (run 016); the layout is proved against the RTL in two steps, the reference netlist against the RTL
-  and sign-off's equiv check of the layout against the reference netlist.
+- The direct proof of the 1.3 stage's netlist against the patched RTL gave no answer within its budget
+  twice (run 016), was refused once for want of a reset length and gave no answer again after 2,812 s with
+  the three resets named (run 024); the layout is proved against the RTL in two steps, the reference
+  netlist against the RTL and sign-off's equiv check of the layout against the reference netlist.
 - Three mutants survive that no bench run can show (7, 21 and 28 of 1.0 to 1.2, numbered 7, 22 and 29 in
   1.3; runs/007), and one in the control set (96, 97 in 1.3) on which a formal check outside sign-off passed
   (runs/008).
@@ -171,11 +228,17 @@ Open: none of the targets.
   (doc/integration.rst, section Power), and rests on the memories' estimated power. The grade's drop
   (1.97% and 1.78%) leaves the chip 0.31% and 0.14% beyond the 0.22% and 0.58% that its grid takes at the
   grade's current.
-- Gate-level simulation of the reference synthesis netlists (1.3's and the grade's) fails the directed S8
-  runs and others while the RTL, the proofs and the final netlists pass; a race in the delay-free cell
-  models of their flops or clock gates is likely and the cause was not found (run 018). Only final
-  netlists are simulated at gate level.
-- For the grade, DRC ran on sign-off's 90 of the die's 450 windows, with no further seed (run 018).
+- The gate-level bench takes the kit's cell models with each flop's output updated as an RTL register's
+  (models/cell_models.py), because the simulator ran the kit's flop primitives as blocking assignments, so
+  a flop fed from another through inverters took its new value on the same edge, and the reference
+  netlists failed on that race: first at `u_core_reset.stage[1]` on the first `clk` edge after reset
+  (run 022). The directed S8 runs now pass on the reference and final netlists of 1.3 and of the grade, and
+  the sign-off of each runs them on the reference netlist too.
+- The grade's clock trunks carry the double-spacing rule on 99.70% of their M4 to M7 wire (the rest is
+  taper at clock-gate pins) and see 19% less coupling per micron than 1.3's, read from the routed database
+  (run 023, `make grade-check-clock-rule`); sign-off itself still holds those nets to the LEF spacing.
+- For the grade, DRC ran on sign-off's 90 of the die's 450 windows in its release run; the review under
+  further seeds is run 021.
 
 ## Release
 
@@ -218,8 +281,7 @@ Open at release 1.3:
   data), in releases 1.1 to 1.3.
 - 611 spares stay free for a later metal-only fix (views/sensor_ready/spare_cells.csv).
 
-Open at release 1.4: as at 1.3, and the grade's DRC on sample windows only and the gate-level simulation
-of synthesis netlists above. The grade's 616 spares are all free (views/1g2/spare_cells.csv); its spare
+Open at release 1.4: as at 1.3, and the grade's DRC on sample windows (run 021). The grade's 616 spares are all free (views/1g2/spare_cells.csv); its spare
 gates are held with dont_touch, which a metal-only fix must clear on the gates that it uses.
 
 ## Documents
@@ -243,7 +305,7 @@ command, which is the project's sign-off. `build/` holds every result and is nev
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks beside the flow through detailed routing, equivalence of the routed netlist with the RTL, the early sign-off of the placed design, the floorplan and scan check, and the routed stage's violations and slack; the bench from random start values and its failure with the 1.0 reset drive; for release 1.1 its bench, its failure on the 1.0 RTL, the ECO stage on the routed 1.0 database and the proof of its netlist against the patched RTL; for release 1.2 the spare stage on the 1.1 database, the proof of its netlist against the 1.1 RTL, its routed checks and sign-off's frozen table and goals; for release 1.3 its bench with the directed S8 cases, their failure on the 1.2 RTL, random starts from five seeds without the reset rule and their failure on the 1.2 RTL, the metal-only stage on the 1.2 database, its routed checks, the proof of the reference netlist against the patched RTL and sign-off's equiv, frozen table and goals; for the 1.2 GHz grade its bench at 833 ps, random starts from five seeds, the proof of its reference netlist, its flow through detailed routing with the early sign-off, the floorplan check and routed cleanliness, the proof of the routed netlist and sign-off's frozen table against 1.3 |
+| `make -j3 ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks beside the flow through detailed routing, equivalence of the routed netlist with the RTL, the early sign-off of the placed design, the floorplan and scan check, and the routed stage's violations and slack; the bench from random start values and its failure with the 1.0 reset drive; for release 1.1 its bench, its failure on the 1.0 RTL, the ECO stage on the routed 1.0 database and the proof of its netlist against the patched RTL; for release 1.2 the spare stage on the 1.1 database, the proof of its netlist against the 1.1 RTL, its routed checks and sign-off's frozen table and goals; for release 1.3 its bench with the directed S8 cases, their failure on the 1.2 RTL, random starts from five seeds without the reset rule and their failure on the 1.2 RTL, the metal-only stage on the 1.2 database, its routed checks, the proof of the reference netlist against the patched RTL and sign-off's equiv, frozen table and goals; for the 1.2 GHz grade its bench at 833 ps, random starts from five seeds, the proof of its reference netlist, its flow through detailed routing with the early sign-off, the floorplan check and routed cleanliness, the proof of the routed netlist and sign-off's frozen table against 1.3; for the 4-bank derivative its bench at four banks with coverage and mutants, random starts from five seeds, the proof of its reference netlist, its flow through detailed routing with the early sign-off, the floorplan and scan check, routed cleanliness and the proof of the routed netlist |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `views` | one stage of release 1.0 and the stages before it, each redone only when its inputs' content changes |
 | `make nsr-src`, `nsr-synth`, `nsr-patch`, `nsr-eco`, `nsr-final`, `nsr-gds`, `nsr-views` | release 1.1: the patched sources, the reference synthesis, the cone comparison, the ECO stage on the routed 1.0 database, and its final database, GDS and views (eco/nsr/nsr.mk) |
 | `make nsr-equiv`, `nsr-bench`, `nsr-bench-1.0`, `nsr-checks` | release 1.1: equivalence with the patched RTL, the patched bench, the patched bench failing on the 1.0 RTL, and the own checks on the ECO's final database |
@@ -252,16 +314,23 @@ command, which is the project's sign-off. `build/` holds every result and is nev
 | `make bench-random-start` | every bench run from five random start seeds, with listed misses (tb/bench.mk) |
 | `make bench-random-start-rule` | the same runs with `axi_rst_n` released after `sensor_rst_n`, the S8 integration rule, with no listed miss |
 | `make sensor-ready-src`, `sensor-ready-synth`, `sensor-ready-eco`, `sensor-ready-final`, `sensor-ready-gds`, `sensor-ready-views`, `sensor-ready-list` | release 1.3: the patched sources, the reference synthesis, the metal-only stage on the 1.2 final database, and its final database, GDS, views and spare list (eco/sensor_ready/) |
-| `make sensor-ready-bench`, `sensor-ready-bench-1.2`, `sensor-ready-random-start`, `sensor-ready-random-start-1.2`, `sensor-ready-gate-bench` | release 1.3: the patched bench, its failure on the 1.2 RTL, random starts from 20 seeds without the reset rule and their failure on the 1.2 RTL, and the directed S8 run on a netlist (`SENSOR_READY_GATE_NETLIST`) |
+| `make sensor-ready-bench`, `sensor-ready-bench-1.2`, `sensor-ready-random-start`, `sensor-ready-random-start-1.2`, `sensor-ready-gate-bench`, `sensor-ready-gate-bench-synth`, `sensor-ready-gate-bench-bad` | release 1.3: the patched bench, its failure on the 1.2 RTL, random starts from 20 seeds without the reset rule and their failure on the 1.2 RTL, the directed S8 run on a netlist (`SENSOR_READY_GATE_NETLIST`) and on the reference netlist, and the 1.1 reference netlist failing it |
 | `make sensor-ready-equiv`, `sensor-ready-equiv-bad`, `sensor-ready-equiv-direct` | release 1.3: the reference netlist against the patched RTL, the 1.1 reference netlist failing it, and the direct proof of the stage's netlist (no answer, run 016) |
 | `make sensor-ready-checks`, `sensor-ready-signoff`, `sensor-ready-picture`, `sensor-ready-drc-review` | release 1.3: the own checks with their bad inputs, the sign-off with its four-state reset run, the routed picture of the fix, and the DRC review of the windows that hold its nets |
 | `make drc-review` | sign-off's drc check on release 1.2 under the review's seeds, and the union of the windows checked (signoff/drc_review.mk) |
 | `make drc-review-screen` | further seeds of that check, kept only where their draw holds unchecked windows (signoff/drc_screen.py) |
+| `make drc-review-1.4`, `drc-review-1.4-screen`, `drc-review-1.4-bad` | the same review on the grade's GDS (run 021) |
+| `make sensor-ready-fix-picture` | run 016's picture of the 1.3 fix's window, the fix drawn over the dimmed wiring |
+| `make sensor-ready-equiv-direct-reset` | the direct proof of the 1.3 stage's netlist with the resets named (no answer, run 024) |
 | `make doc-picture` | release 1.0's floorplan picture, from its final stage |
 | `make grade-src`, `grade-synth`, `grade-place`, `grade-route`, `grade-final`, `grade-gds`, `grade-views` | the 1.2 GHz grade: its sources, synthesis at 833 ps, layout stages and hand-off views (flow/flexen_dba_1g2/) |
-| `make grade-bench`, `grade-random-start`, `grade-equiv`, `grade-equiv-bad`, `grade-route-equiv`, `grade-gate-bench`, `grade-reset-sim` | the grade's bench at 833 ps, random starts, proofs of its reference and routed netlists (and a netlist without the 1.3 fix failing), the directed S8 runs on a netlist and the four-state reset run |
+| `make grade-bench`, `grade-random-start`, `grade-equiv`, `grade-equiv-bad`, `grade-route-equiv`, `grade-gate-bench`, `grade-gate-bench-synth`, `grade-gate-bench-bad`, `grade-reset-sim` | the grade's bench at 833 ps, random starts, proofs of its reference and routed netlists (and a netlist without the 1.3 fix failing), the directed S8 runs on a netlist and on the reference netlist (and the 1.1 reference netlist failing them) and the four-state reset run |
+| `make grade-check-clock-rule`, `grade-check-clock-rule-bad` | the grade's clock rule by layer and the coupling onto its trunks against 1.3, and two stripped copies of the DEF failing it (run 023) |
+| `make b4-src`, `b4-synth`, `b4-floorplan`, `b4-place`, `b4-cts`, `b4-route`, `b4-eco`, `b4-final`, `b4-gds`, `b4-picture` | the 4-bank derivative: its patched sources, synthesis, layout stages and picture (flow/flexen_dba_b4/) |
+| `make b4-bench`, `b4-bench-full`, `b4-random-start`, `b4-sensor-resets`, `b4-reset-sim`, `b4-gate-bench`, `b4-gate-bench-synth`, `b4-equiv`, `b4-route-equiv` | the derivative's bench at four banks, with coverage and mutants, random starts, the directed S8 runs on RTL and netlists, the four-state reset run and the proofs of its reference and routed netlists |
+| `make b4-early`, `b4-check-floorplan`, `b4-check-route`, `b4-checks`, `b4-signoff` | the derivative's early sign-off, floorplan and routed checks, its own checks and its sign-off |
 | `make grade-checks`, `grade-signoff`, `grade-stage-power`, `grade-picture` | the grade's own checks with their bad inputs, its sign-off, the SLVT share and leakage by stage, and its picture |
-| `make signoff` | the five releases from a clean checkout to GDS and the hand-off views, `make check-release-1.0`, `-1.1`, `-1.2` and `-1.3`, `signoff run` for each, and the project's own checks on each |
+| `make signoff` | the five releases and the derivative from a clean checkout to GDS (the releases' hand-off views too), `make check-release-1.0`, `-1.1`, `-1.2` and `-1.3`, `signoff run` for each, and the project's own checks on each |
 | `make check-release-1.4` | the grade's rebuilt GDS and netlist against the SHA-256 of its release run |
 | `make checks` | scan shift through every chain, SLVT share, clock skew and the sensor pins' IR drop, on release 1.0 |
 
