@@ -723,6 +723,19 @@ Synthesis at 909 ps with the block's settings (LVT and RVT, registers kept as wr
 026). The 8-bank block of 1.3 takes 53,255 cells and 7,851.6 um2, so four banks save 29% of the cells and
 30% of their area. The macros keep 17,155 um2 with the sensor.
 
+Throughput at four banks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four-report rule stays. With half as many banks the same-bank rule bites twice as often, and the
+budget's worst case, in which the flooded bank serves all of its 256 Alloc-IDs in every level, comes to
+about 8,900 cycles (section Frame cycle budget). The bench's ``flood`` run, which lists 128 of the
+flooded bank's Alloc-IDs at level 0 and 124 at levels 1 and 2, completes its map in 5,901 cycles at four
+banks against 3,993 at eight, and the workload in 3,419 against 3,028, with no report stall (run 025).
+So the map target holds for the bench's cases, while the budget's worst case is not run. The
+initialization sweep clears 512 history rows, so ``rpt_ready`` rises 519 edges after the reset's
+release, and the level-0 grant of Alloc-ID 16 enters its bank 536 edges after ``frame_sync`` (284 at eight
+banks).
+
 Outline
 ~~~~~~~
 

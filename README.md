@@ -70,6 +70,8 @@ Open for the derivative:
   and moving the pin edges between M5 straps did not clear them, and the cause is not found (run 027).
 - The flood run lists 128 of the flooded bank's 256 Alloc-IDs, so the plan's worst case at 4 banks (about
   8,900 cycles with every Alloc-ID of that bank in every level) is not run by any bench (run 025).
+- The `overhead` run's report offsets were set for the 8-bank timing; at 4 banks no frame lands after the
+  grant update of index 40, yet the run passes, so that case is weaker at 4 banks (run 025).
 - Five mutants survive at 4 banks (10, 15, 28, 30 and 102 of the control set), none shown by any run; read,
   not proved (run 025).
 - Views, integration notes, the DRC review beyond sign-off's windows and `--release` are not done.
