@@ -440,7 +440,8 @@ failed, and each is fixed in the plan.
      - If CI alone passes 60 minutes, the frozen releases' layout re-runs and the grade's frozen table
        move to ``make signoff`` together, and CI keeps the grade's abstract check against the committed
        1.3 LEF.
-     - ``.ci/run`` timed alone on a fresh clone with the derivative's steps (run 028)
+     - ``.ci/run`` timed alone on a fresh clone of 7d8d103 with the derivative's steps, 2,430 s, so the
+       fallback was not needed (run 028)
 
 Findings on release 1.1
 -----------------------

@@ -37,8 +37,9 @@ at 275.4 x 137.7 um (37,922.6 um2 of die), the smallest 2:1 outline on the 2.7 u
 trial synthesis (37,668 cells, 5,507.1 um2) and the macros at 62%: 61.1% at the floorplan (run 026). The
 first full pass (run 027, on commit f8c6a67) went through routing, GDS and a whole sign-off: 27 checks pass,
 routing stays open on three router markers listed in signoff/pending, and every own check passes. The
-figures below are run 027's unless the row names run 025 or 026. Closure of the last markers, the views,
-the integration notes and the release are the next work.
+figures below are run 027's unless the row names run 025 or 026. `.ci/run` with the derivative's steps
+passed alone on a fresh clone of 7d8d103 in 2,430 s (run 028). Closure of the last markers, the views, the
+integration notes and the release are the next work.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
