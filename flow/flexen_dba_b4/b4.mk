@@ -163,7 +163,10 @@ floorplan_inputs += $(B4_BLOCK_SCRIPTS)/config.tcl $(B4_BLOCK_SCRIPTS)/pdn.tcl $
 place_inputs += $(B4_BLOCK_SCRIPTS)/config.tcl $(B4_GRADE_SCRIPTS)/timing_report.tcl
 cts_inputs += $(B4_BLOCK_SCRIPTS)/config.tcl $(B4_BLOCK_SCRIPTS)/clock.tcl $(B4_GRADE_SCRIPTS)/timing_report.tcl
 route_inputs += $(B4_BLOCK_SCRIPTS)/config.tcl $(B4_GRADE_SCRIPTS)/timing_report.tcl $(B4_GRADE_SCRIPTS)/spares.tcl
-eco_inputs += $(B4_BLOCK_SCRIPTS)/config.tcl $(B4_BLOCK_SCRIPTS)/eco.tcl $(B4_GRADE_SCRIPTS)/eco/10_clock_trim.tcl
+# The tie merge reads the route stage's violation report
+$(FLOW_BUILD)/route/route_drc.rpt: $(FLOW_BUILD)/route/$(FLOW_BLOCK).odb ;
+eco_inputs += $(B4_BLOCK_SCRIPTS)/config.tcl $(B4_BLOCK_SCRIPTS)/eco.tcl $(B4_GRADE_SCRIPTS)/eco/10_clock_trim.tcl \
+    $(FLOW_BUILD)/route/route_drc.rpt
 final_inputs += $(B4_BLOCK_SCRIPTS)/config.tcl
 
 endif

@@ -19,7 +19,7 @@ it (`make doc-picture` draws release 1.0's).
 
 ## Status
 
-### Release 1.5, the 4-bank derivative (in progress, not signed off)
+### Release 1.5, the 4-bank derivative (in progress, not released)
 
 ![flexen_dba_b4 floorplan](doc/flexen_dba_b4.png)
 
@@ -35,15 +35,17 @@ patch (flow/flexen_dba_b4/bench.patch), which changes the bank count, the DUT's 
 bound and the `wrap` run's timing, each for a stated reason (review case D1, run 025). The outline is fixed
 at 275.4 x 137.7 um (37,922.6 um2 of die), the smallest 2:1 outline on the 2.7 um step that holds the
 trial synthesis (37,668 cells, 5,507.1 um2) and the macros at 62%: 61.1% at the floorplan (run 026). The
-first full pass (run 027, on commit f8c6a67) went through routing, GDS and a whole sign-off: 27 checks pass,
-routing stays open on three router markers listed in signoff/pending, and every own check passes. The
-figures below are run 027's unless the row names run 025 or 026. `.ci/run` with the derivative's steps
+first full pass (run 027, on commit f8c6a67) went through routing, GDS and a whole sign-off, which left three
+router markers at one estimate file's write-mask ties; an ECO patch that merges the tie nets that the
+router names cleared them, and the pass then gave SIGNOFF PASS (28 checks) with every own check passing.
+The route stage itself keeps four markers, listed in signoff/pending for CI's routed check. The figures
+below are run 027's final sign-off, on the commit that records it, unless the row names run 025 or 026. `.ci/run` with the derivative's steps
 passed alone on a fresh clone of 7d8d103 in 2,430 s (run 028). Closure of the last markers, the views, the
 integration notes and the release are the next work.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, setup slack at SS with 5% OCV | 909 ps, >= 0 | +22.3 ps; worst class the south inputs | run 027, sign-off slack |
+| core clock, setup slack at SS with 5% OCV | 909 ps, >= 0 | +22.9 ps; worst class the south inputs | run 027, sign-off slack |
 | hold slack, SS and FF, both modes | >= 0 | +10.9 ps | run 027, sign-off slack |
 | AXI4-Lite clock, sensor clock, scan shift | 1,818 ps, 20 ns, 10 ns | met in both modes | run 027, sign-off slack |
 | port budgets (410/365 ps south, 910 ps AXI) | as for 1.3 | met | run 027, sign-off sdc and clocks |
@@ -52,7 +54,7 @@ integration notes and the release are the next work.
 | coverage, mutants | >= 90%; 26/30 and 14/20 | 99.48% and 98.67%; 26/30 and 19/20 | run 025, sign-off coverage and mutants |
 | trial synthesis | about 38,000 cells (plan) | 37,668 cells, 5,507.1 um2 | run 026 |
 | outline and starting utilization | smallest 2:1 outline at or under 62% | 275.4 x 137.7 um, 61.1% (one step smaller 63.6%); 65.4% placed with spares | runs 026 and 027, floorplan check |
-| SLVT share | <= 32% | 0.1% (63 of 46,278 cells) | run 027, checks/slvt_share.tcl |
+| SLVT share | <= 32% | 0.1% (63 of 46,276 cells) | run 027, checks/slvt_share.tcl |
 | static IR drop at SS, each rail | <= 2.5% | VDD 1.79%, VSS 1.77% | run 027, sign-off ir and checks/rail_ir.tcl |
 | IR drop at the sensor's pins | <= 2.5% | 0.37% | run 027, checks/sensor_ir.tcl |
 | power at the workload, SS | | 227.1 mW (4.4 mW leakage; memories and sensor 216.0 mW, estimates) | run 027, sign-off power |
@@ -61,14 +63,14 @@ integration notes and the release are the next work.
 | spare islands | every placed cell within 30 um of one | 44 islands of 14 cells, worst reach 25.1 um | run 027, checks/spare_cells.tcl |
 | floorplan, pins, sensor ring | the block's rules | 20 of 20 items | run 027, floorplan check |
 | DRC, LVS | clean | pass; DRC on sign-off's 90 of 450 windows | run 027 |
-| routing | clean | 3 M5 end-of-line markers at one estimate file's write-mask ties (listed) | run 027, sign-off routing |
+| routing | clean | clean after the ECO tie merge; the route stage keeps 4 listed markers | run 027, sign-off routing |
 | equivalence | proved | reference and routed netlists equal to the derivative's RTL; the layout to the reference netlist | run 027, `make b4-equiv`, `b4-route-equiv`, sign-off equiv |
 
 Open for the derivative:
 
-- Routing: three M5 end-of-line markers at the west pin edge of bank 0's half-0 estimate file, between the
-  tie nets of neighbouring write-mask pins (four at the route stage, in banks 0 and 2). Moving the tie cells
-  and moving the pin edges between M5 straps did not clear them, and the cause is not found (run 027).
+- The route stage leaves four M5 end-of-line markers at the west pin edges of two half-0 estimate files,
+  between the tie nets of neighbouring write-mask pins; the ECO stage's tie merge clears them, but why the
+  router meets them on the west-facing files alone is not found (run 027, signoff/pending `b4_route_drc`).
 - The flood run lists 128 of the flooded bank's 256 Alloc-IDs, so the plan's worst case at 4 banks (about
   8,900 cycles with every Alloc-ID of that bank in every level) is not run by any bench (run 025).
 - The `overhead` run's report offsets were set for the 8-bank timing; at 4 banks no frame lands after the
