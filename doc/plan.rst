@@ -837,7 +837,9 @@ Power grid, clocks, scan and spares
 
 The derivative draws about the memory power of the block over 11% less area, so it takes the grade's
 denser grid: M5 straps every 2.16 um, M6 at 0.416 um, M7 at 0.544 um every 8.1 um, M8 and M9 as in the
-block. Placement and the first repair behind the trees take LVT at most, and SLVT is freed only for the
+block. With it the first full pass drops 1.79% of 0.63 V on VDD and 1.77% on VSS at SS, 227.1 mW (run 027),
+which leaves the chip's grid 0.71% and 0.73% of the 2.5% up to the block's M9 pins, against 0.20% and
+0.53% for the 8-bank block of 1.3, so no strap was widened further. Placement and the first repair behind the trees take LVT at most, and SLVT is freed only for the
 cells of paths that still fail. Sixteen scan chains run by clock as in 1.3, with every synchronizer's first
 stage off them. The clock nets above the leaves are routed at double spacing, and the spare islands of 1.2
 go in before global routing with an empty used-spare list. The routed tree is trimmed once more on
