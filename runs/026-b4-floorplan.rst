@@ -9,9 +9,10 @@ Trial synthesis
 ---------------
 
 Synthesis at 909 ps with the block's settings took 37,668 cells and 5,507.1 um2, against 53,255 cells and
-7,851.6 um2 for the 8-bank block of 1.3. The plan had estimated 38,000 cells and 5,500 um2. ::
+7,851.6 um2 for the 8-bank block of 1.3. The plan had estimated 38,000 cells and 5,500 um2. Synthesis's own
+estimate of the layout (wires, clock tree and port buffers) met the 909 ps clock by 5 ps. From the cell
+report (build/flexen_dba_b4/synth/cells.txt)::
 
-    Note: [FLOW-040] 37702 cells, 9322 of them registers, area 22244.0; the clock of 909 ps is met with 5 ps to spare, by an estimate of the layout
     cells           37668
     flops            9322
     clock_gates        39

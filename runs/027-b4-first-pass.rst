@@ -157,12 +157,13 @@ The third attempt worked on the nets instead of the cells. A second ECO patch,
 flow/flexen_dba_b4/eco/20_tie_merge.tcl, reads the route stage's report, and the tie nets that a marker
 names on the pins of one macro become one net on the first tie cell. The other tie cell goes and the net
 is routed again. It merged two pairs (``wmask_in[44]`` and ``wmask_in[46]`` of bank 0's half-0 file, and
-the same pins of bank 2's), and the ECO stage's router ended with no violation::
+the same pins of bank 2's)::
 
     ECO tie merge: 2 tie nets of u_dba.g_bank\[0\].u_bank.u_estimate.g_stack\[0\].u_macro now net4275
     ECO tie merge: 2 tie nets of u_dba.g_bank\[2\].u_bank.u_estimate.g_stack\[0\].u_macro now net3939
     ECO tie merge: 2 tie cells removed
-    [INFO DRT-0199]   Number of violations = 0.
+
+and the stage's router report (eco/eco_drc.rpt) lists no violation.
 
 The pins keep their constant value, and sign-off's equiv check proves the layout against the reference
 netlist again. The route stage itself keeps its four markers, which signoff/pending lists for CI's routed
