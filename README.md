@@ -211,7 +211,7 @@ contents with the used list) on the final databases. Release 1.4 adds the 1.2 GH
 its area budget, a new layout in the slot of 1.3 with its own grid, tree and spare islands, every target of
 the specification met at 833 ps with the grade's drop shares (review cases G1 to G5), its views, its
 sign-off configuration with a frozen table against 1.3, and its own checks (those above, each rail's drop
-against its share and the abstract against 1.3's, each with a bad input). signoff/pending is empty.
+against its share and the abstract against 1.3's, each with a bad input). signoff/pending holds no row of the grade.
 
 Open: none of the targets.
 
@@ -269,7 +269,7 @@ to place, connect, time and power the block, and how a metal-only fix uses the s
 
 Open at release 1.3:
 
-- signoff/pending is empty: no target is missed and no check is waived.
+- signoff/pending holds no row of releases 1.0 to 1.4: no target is missed and no check is waived.
 - DRC ran on sign-off's 90 of the die's 450 windows in the release run, and under further seeds until
   every window that holds a net routed again by the fix was checked (runs 016 and 017), all passing. The
   memories and the sensor have no layout in the kit, so DRC and LVS take them as their LEF pins.
