@@ -74,7 +74,8 @@ drc-review-bad: $(DRC_REVIEW_OUT)/seed_$(DRC_REVIEW_FIRST)/report.json
 DRC_REVIEW_1G2_CONFIG = signoff/flexen_dba_1g2.toml
 DRC_REVIEW_1G2_OUT = build/drc_review_1.4
 DRC_REVIEW_1G2_RELEASE ?= build/signoff_release_1g2
-DRC_REVIEW_1G2_SEEDS ?= 1 2
+# Seeds 1 to 11 and those that drc-review-1.4-screen kept from 12 to 46 (run 021)
+DRC_REVIEW_1G2_SEEDS ?= $(shell seq 1 11) 13 14 15 16 18 20 21 24 25 26 30 31 34 37
 DRC_REVIEW_1G2 = DRC_REVIEW_CONFIG=$(DRC_REVIEW_1G2_CONFIG) DRC_REVIEW_OUT=$(DRC_REVIEW_1G2_OUT) \
     DRC_REVIEW_SEEDS="$(DRC_REVIEW_1G2_SEEDS)" DRC_REVIEW_EXTRA=release=$(DRC_REVIEW_1G2_OUT)/release
 
