@@ -41,9 +41,10 @@ removed. Each kept run's copy of the final database was removed when it ended. T
   29, 32, 35) and 9 two (19, 22, 23, 27, 38, 40, 42, 45, 46).
 
 A draw took about two minutes and a kept seed 11 to 14 minutes in all. Seeds 24 and 25 took 55
-minutes: their deck processes finished no window between 16:24 and 17:07 UTC, and went on at the usual
-pace after that. From seed 26 on, 5 of 21 draws were kept. The screen was halted through its stop file
-at 18:06 UTC, after seed 46, and no seed was started after that.
+minutes, because the review's processes were suspended from 16:24 to 17:07 UTC while run 028 timed CI
+alone, and went on at the usual pace after that. From seed 26 on, 5 of 21 draws were kept. The screen was
+halted through its stop file at 18:06 UTC, after seed 46, to end the review within the session, and no
+seed was started after that.
 
 Results
 -------

@@ -27,3 +27,4 @@ run,date,state,stage_reached,wns_ps,tns_ps,worst_hold_ps,global_route_overflow,r
 026-b4-floorplan,2026-12-25,working checkout 870e470 to 63ab070 (derivative),placement,-27.7,,,,,37668,5507,61.1,,,placed estimate at SS,trial synthesis 37668 cells 5507 um2; outline 275.4 x 137.7 um; regions at most 56.5% against 65%; bank loop -27.7 ps and contract read -3.9 ps placed
 027-b4-first-pass,2026-12-25,working checkout f8c6a67 and the tie merge patch (derivative),whole sign-off --record,22.9,0,10.9,0,0,46276,6959,65.4,2907,20.6,whole sign-off,SIGNOFF PASS (28 checks) after the ECO tie merge; the first pass had failed routing on 3 M5 end-of-line markers at a half-0 estimate file's write-mask ties (two attempts did not clear them); own checks pass; 227.1 mW; drop 1.79%/1.77%; sensor 0.37%; SLVT 0.1%; the route stage keeps 4 listed markers
 028-ci-alone-b4,2026-12-25,clean clone of 7d8d103 (with the derivative's CI steps),.ci/run alone with an empty HOME,,,,,,,,,,,CI,rc 0 in 2430 s with the DRC review suspended; the derivative adds 433 s to run 020; the frozen layout re-runs stay in CI
+021-drc-review-1.4,2026-12-25,release 1.4 GDS (bc816f1b...),drc only under further seeds,,,,,0,,,,,,drc review,349 of 450 windows (77.6%) over the release run and 25 seeds all passing; 101 unchecked (83 without cells); short of 95%

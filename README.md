@@ -242,8 +242,9 @@ Open: none of the targets.
 - The grade's clock trunks carry the double-spacing rule on 99.70% of their M4 to M7 wire (the rest is
   taper at clock-gate pins) and see 19% less coupling per micron than 1.3's, read from the routed database
   (run 023, `make grade-check-clock-rule`); sign-off itself still holds those nets to the LEF spacing.
-- For the grade, DRC ran on sign-off's 90 of the die's 450 windows in its release run; the review under
-  further seeds is run 021.
+- For the grade, the DRC review under further seeds reached 349 of the die's 450 windows (77.6%), all
+  passing, over its release run and 25 seeds, short of the 95% reached for 1.2; 101 windows stay unchecked,
+  83 of them without cells (run 021, `make drc-review-1.4`).
 
 ## Release
 
@@ -286,7 +287,7 @@ Open at release 1.3:
   data), in releases 1.1 to 1.3.
 - 611 spares stay free for a later metal-only fix (views/sensor_ready/spare_cells.csv).
 
-Open at release 1.4: as at 1.3, and the grade's DRC on sample windows (run 021). The grade's 616 spares are all free (views/1g2/spare_cells.csv); its spare
+Open at release 1.4: as at 1.3, and the grade's DRC review at 77.6% of the windows (run 021). The grade's 616 spares are all free (views/1g2/spare_cells.csv); its spare
 gates are held with dont_touch, which a metal-only fix must clear on the gates that it uses.
 
 ## Documents
