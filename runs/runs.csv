@@ -9,7 +9,7 @@ run,date,state,stage_reached,wns_ps,tns_ps,worst_hold_ps,global_route_overflow,r
 007-clean-rebuild,2026-12-23,clean clone of 45a84ab,whole sign-off (make signoff),20.5,0,6.7,0 (607 before reroute),0,61670,9464,64.4,1883,21.1,whole sign-off,SIGNOFF PASS from a clean rebuild; every figure equals run 006
 008-bench-collisions,2026-12-23,bench of 3aadcac on the layout of run 007,bench coverage mutants gatesim,,,,,,,,,,,sign-off function group,mutants 27 of 30 and 19 of 20; layout unchanged
 009-release,2026-12-23,clean clone of 1b1b07d (release 1.0),whole sign-off (make signoff) and --release,20.5,0,6.7,0 (607 before reroute),0,61670,9464,64.4,1883,21.1,whole sign-off,SIGNOFF PASS twice (30 checks; release bars); lock and rebuilt views pass; power now at SS
-010-eco-nsr,2026-12-24,ECO of 47afba8 on the database of run 009,ECO stage and whole sign-off of the ECO,20.5,0,6.7,0,0,61671,9464,64.4,1883,21.1,whole sign-off,SIGNOFF PASS (30 checks); frozen: 2 cells added, 1 removed, 0 moved, 8 nets rerouted
+010-eco-nsr,2026-12-24,ECO of 47afba8 on the database of run 009,ECO stage and whole sign-off of the ECO,20.5,0,6.7,0,0,61671,9464,64.4,1883,21.1,whole sign-off,"SIGNOFF PASS (30 checks); frozen: 2 cells added, 1 removed, 0 moved, 8 nets rerouted"
 011-release-1.1,2026-12-24,clean clone of 76b180c (release 1.1),make signoff (1.0 and ECO) and --release on the ECO,20.5,0,6.7,0,0,61671,9464,64.4,1883,21.1,whole sign-off,SIGNOFF PASS for both configurations and with the release bars; 1.0 GDS and netlist equal to run 009; ECO 2 added 1 removed 0 moved
 012-spare-islands,2026-12-24,spare stage of 8335d30 on the 1.1 database,spare stage and whole sign-off --record,20.5,0,6.7,0,0,62287,9539,64.6,1883,21.0,whole sign-off,SIGNOFF PASS (30 checks); 616 spares in 44 islands; frozen: 0 removed resized moved; 137 nets routed again; M4-M7 unchanged
 013-release-1.2,2026-12-24,clean clone of f85b69a (release 1.2),make signoff (1.0 1.1 1.2) and --release on 1.2,20.5,0,6.7,0,0,62287,9539,64.6,1883,21.0,whole sign-off,SIGNOFF PASS for three configurations and with the release bars; 1.0 and 1.1 GDS and netlist equal to runs 009 and 011; 616 added 0 removed resized moved
