@@ -214,11 +214,7 @@ sensor-ready-drc-review-bad: sensor-ready-drc-review
 check-release-1.3: $(SENSOR_READY_FINAL).gds $(SENSOR_READY_FINAL).v
 	sha256sum -c signoff/release-1.3.sha256
 
-# Routed picture of the fix: the synchronizer and qualifier with the nets routed again highlighted
-sensor-ready-picture: $(SENSOR_READY_FINAL).def $(SENSOR_READY_ECO).odb
-	FLOW_PICTURE_NETS=$(abspath $(SENSOR_READY_BUILD))/eco/routed_nets.txt \
-	FLOW_PICTURE_HIGHLIGHT="$$(awk -F, '/^spare_/ {print $$1}' $(SENSOR_READY_USED) | tr '\n' ' ')" \
-	FLOW_PICTURE_AREA="78 60 152 80" $(MAKE) picture FLOW_BUILD=$(SENSOR_READY_BUILD) FLOW_PICTURE_STAGE=final \
-	    FLOW_PICTURE_STYLE=routed FLOW_PICTURE_DEF=$(SENSOR_READY_FINAL).def FLOW_PICTURE=$(FLOW_ROOT)/runs/016-sensor-ready.png
+# Routed picture of the fix, drawn over the dimmed wiring of its window (eco/sensor_ready/checks.mk)
+sensor-ready-picture: sensor-ready-fix-picture
 
 endif

@@ -145,9 +145,10 @@ as an ECO on the 1.0 layout.
 
 ![release 1.3 fix, routed](runs/016-sensor-ready.png)
 
-The fix in the routed 1.3 layout (x = 78 to 152 um, y = 60 to 80 um), its nets routed again in yellow: the
-two synchronizer flops beside the sensor domain's reset stage at the left, the AO22 and inverter beside the
-AXI side's code register logic at the right (run 016, `make sensor-ready-picture`).
+The fix in the routed 1.3 layout (x = 84 to 158 um, y = 51 to 82 um), its four cells and the nets routed
+again in magenta over the other signal wiring in grey, supply hidden: the two synchronizer flops beside the
+sensor domain's reset stage, and the AO22 and inverter beside the AXI side's code register logic (run 016,
+`make sensor-ready-fix-picture`).
 
 The RTL of release 1.0 is frozen from commit 542b6ae on, and stays as it is; releases 1.1 and 1.3 change it
 by the patches eco/nsr/spec.patch and eco/sensor_ready/spec.patch, which make applies to a copy. The outline
@@ -322,7 +323,7 @@ command, which is the project's sign-off. `build/` holds every result and is nev
 | `make sensor-ready-src`, `sensor-ready-synth`, `sensor-ready-eco`, `sensor-ready-final`, `sensor-ready-gds`, `sensor-ready-views`, `sensor-ready-list` | release 1.3: the patched sources, the reference synthesis, the metal-only stage on the 1.2 final database, and its final database, GDS, views and spare list (eco/sensor_ready/) |
 | `make sensor-ready-bench`, `sensor-ready-bench-1.2`, `sensor-ready-random-start`, `sensor-ready-random-start-1.2`, `sensor-ready-gate-bench`, `sensor-ready-gate-bench-synth`, `sensor-ready-gate-bench-bad` | release 1.3: the patched bench, its failure on the 1.2 RTL, random starts from 20 seeds without the reset rule and their failure on the 1.2 RTL, the directed S8 run on a netlist (`SENSOR_READY_GATE_NETLIST`) and on the reference netlist, and the 1.1 reference netlist failing it |
 | `make sensor-ready-equiv`, `sensor-ready-equiv-bad`, `sensor-ready-equiv-direct` | release 1.3: the reference netlist against the patched RTL, the 1.1 reference netlist failing it, and the direct proof of the stage's netlist (no answer, run 016) |
-| `make sensor-ready-checks`, `sensor-ready-signoff`, `sensor-ready-picture`, `sensor-ready-drc-review` | release 1.3: the own checks with their bad inputs, the sign-off with its four-state reset run, the routed picture of the fix, and the DRC review of the windows that hold its nets |
+| `make sensor-ready-checks`, `sensor-ready-signoff`, `sensor-ready-picture` (the same as `sensor-ready-fix-picture`), `sensor-ready-drc-review` | release 1.3: the own checks with their bad inputs, the sign-off with its four-state reset run, the routed picture of the fix, and the DRC review of the windows that hold its nets |
 | `make drc-review` | sign-off's drc check on release 1.2 under the review's seeds, and the union of the windows checked (signoff/drc_review.mk) |
 | `make drc-review-screen` | further seeds of that check, kept only where their draw holds unchecked windows (signoff/drc_screen.py) |
 | `make drc-review-1.4`, `drc-review-1.4-screen`, `drc-review-1.4-bad` | the same review on the grade's GDS (run 021) |
