@@ -39,9 +39,10 @@ first full pass (run 027, on commit f8c6a67) went through routing, GDS and a who
 router markers at one estimate file's write-mask ties; an ECO patch that merges the tie nets that the
 router names cleared them, and the pass then gave SIGNOFF PASS (28 checks) with every own check passing.
 The route stage itself keeps four markers, listed in signoff/pending for CI's routed check. The figures
-below are run 027's final sign-off, on the commit that records it, unless the row names run 025 or 026. `.ci/run` with the derivative's steps
-passed alone on a fresh clone of 7d8d103 in 2,430 s (run 028). Closure of the last markers, the views, the
-integration notes and the release are the next work.
+below are those of run 027's final sign-off, on commit bc75747, which records them in runs/signoff.csv,
+unless the row names run 025 or 026. `.ci/run` with the derivative's steps passed alone on a fresh clone
+of 7d8d103 in 2,430 s (run 028). The route stage's markers, the views, the integration notes, the DRC
+review and the release are the next work.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -50,7 +51,7 @@ integration notes and the release are the next work.
 | AXI4-Lite clock, sensor clock, scan shift | 1,818 ps, 20 ns, 10 ns | met in both modes | run 027, sign-off slack |
 | port budgets (410/365 ps south, 910 ps AXI) | as for 1.3 | met | run 027, sign-off sdc and clocks |
 | map complete after frame_sync; report stalls | <= 8,000 cycles; 0 | 3,419 and 5,901 (one bank flooded); 0 | run 025, sign-off goals |
-| bench | the 1.3 bench at 4 banks, twelve runs | pass; 240 of 240 random-start runs; directed S8 runs pass on RTL and the final netlist | runs 025 and 027 |
+| bench | the 1.3 bench at 4 banks, twelve runs | pass; 240 of 240 random-start runs; directed S8 runs pass on RTL and on the reference and final netlists | runs 025 and 027 |
 | coverage, mutants | >= 90%; 26/30 and 14/20 | 99.48% and 98.67%; 26/30 and 19/20 | run 025, sign-off coverage and mutants |
 | trial synthesis | about 38,000 cells (plan) | 37,668 cells, 5,507.1 um2 | run 026 |
 | outline and starting utilization | smallest 2:1 outline at or under 62% | 275.4 x 137.7 um, 61.1% (one step smaller 63.6%); 65.4% placed with spares | runs 026 and 027, floorplan check |
