@@ -142,9 +142,9 @@ units, so a report is corrected correctly as long as its map is one of the last 
 
 Every accepted report is written back within 7 cycles of its acceptance edge. A report never waits for a
 grant update, and the corrected estimate is the same as if every earlier accepted report and every grant
-update that read the estimate before it had been applied in order. When a report and a grant update of
-the same Alloc-ID meet within 8 cycles, which of them reads the estimate first is free, and the row
-afterwards is exactly the one that either order gives.
+update that read the estimate before it had been applied in order. When a report and a grant update, the
+sweep's read or the final pass's read of the same Alloc-ID meet within 8 cycles, which of them reads the
+estimate first is free, and the row afterwards is exactly the one that either order gives.
 
 Frame sequence
 --------------
@@ -163,11 +163,11 @@ and uses that copy until the frame's map is built. Then it runs:
 3. a final pass in index order that builds the allocation structures, resets each Alloc-ID's frame grant,
    and records the snapshot of *K* for this map number.
 
-The map is then streamed. The last structure of a 512-structure map is accepted within 8,000 cycles of
-``frame_sync``, as long as reports keep to one per cycle, no Alloc-ID is reported twice within four
-cycles, and ``map_ready`` stays high. DBRu reports come one for each burst, so the second condition holds
-for any MAC. Reports that break it are still corrected exactly, but they can hold up the scheduling work of
-their bank while they last.
+The map is then streamed. For a 512-structure map, there are at most 8,000 ``clk`` edges from the one that
+samples ``frame_sync`` to the one that accepts the map's last structure, as long as reports keep to one per
+cycle, no Alloc-ID is reported twice within four cycles, and ``map_ready`` stays high. DBRu reports come one
+for each burst, so the second condition holds for any MAC. Reports that break it are still corrected
+exactly, but they can hold up the scheduling work of their bank while they last.
 
 Contracts
 ---------
@@ -230,7 +230,8 @@ in this frame, its room at level *L* is ``min(cap_L, M) - g`` (never below zero)
      - yes
 
 A poll is due when ``POLL_FRAMES`` is not zero and the Alloc-ID has had no structure in the last
-``POLL_FRAMES`` maps (its age, counted up to 7). Polls let an idle Alloc-ID report new traffic.
+``POLL_FRAMES`` maps (its age, counted up to 7), and an Alloc-ID whose structure is left out counts as
+having had one. Polls let an idle Alloc-ID report new traffic.
 
 A grant update for a request of *r* units grants ``min(r, room)``, and at levels 1 to 3 no more than the
 estimate. It lowers the estimate by the grant (saturated at zero), and adds the grant to *g* and to *K*.
@@ -241,8 +242,7 @@ round is its quantum at that level:
 
 - level 0: *F* rounded up to a multiple of 128 (``POLL_UNITS`` rounded up, for a poll);
 - level 1: *A* rounded up to a multiple of 128;
-- levels 2 and 3: ``(w + 1) * QUANTUM * 2^(k-1)`` units in round *k*, with the doubling stopping after round 8,
-  and at most 65,535.
+- levels 2 and 3: ``(w + 1) * QUANTUM * 2^(min(k, 8) - 1)`` units in round *k*, at most 65,535.
 
 Levels 0 and 1 have one round. At levels 2 and 3 an Alloc-ID stays for the next round only when it got
 its whole request and still has room and estimate left. The level ends when a round leaves no Alloc-ID.
@@ -366,7 +366,8 @@ Registers
 
 All registers are 32 bits wide, at byte addresses, in the ``axi_clk`` domain. Reserved bits read 0. Writes
 honour ``s_axi_wstrb`` for the plain registers. A write to a ``COMMAND`` register acts when ``wstrb[0]`` is
-set, and takes its command from ``wdata[7:0]``. A write to a read-only register is ignored and answers OKAY.
+set, and takes its command from ``wdata[7:0]``. A read of a ``COMMAND`` register returns 0, as a core
+access. A write to a read-only register is ignored and answers OKAY, or SLVERR as a core access.
 A read or write of an unmapped address, or of an address that is not a multiple of 4, answers DECERR. An
 access to a register marked *core* answers SLVERR, with read data 0, while the core is in reset or running
 its initialization sweep. ``STATUS`` is always readable, and a write to it is a core access.
@@ -445,8 +446,8 @@ its initialization sweep. ``STATUS`` is always readable, and a write to it is a 
      - ``MAP_CYCLES``
      - RO
      - 0
-     - cycles from the last started frame's ``frame_sync`` to its map's last accepted structure, 0 for an
-       empty map (core)
+     - ``clk`` edges from the one that samples the last started frame's ``frame_sync`` to the one that
+       accepts its map's last structure, 0 for an empty map (core)
    * - 0x034
      - ``MAP_STRUCTURES``
      - RO
@@ -517,16 +518,19 @@ The estimate row holds the estimate in bits 23:0, *K* in bits 42:24, the frame g
 and the age in bits 61:59.
 
 A command write completes, and its write response is given, after the memory access has been made. Other
-command values do nothing. The write channel and the read channel are each served one transfer at a
-time. When a read and a write are both waiting, the write is served first. A contract or estimate
-command waits in its bank only for cycles in which the bank takes a report or a scheduler operation, or
-in which a write to the same index is in flight, and is served in the first cycle free of those. Reports
-to its bank on every other cycle therefore delay it by one cycle at most.
+command values, and command writes without ``wstrb[0]``, do nothing and answer OKAY, or SLVERR while the
+core is in reset or its sweep. The write channel and the read channel are each served one transfer at a
+time. When a read and a write are both waiting, the write is served first and completes before the read is
+served. A contract or estimate command waits in its bank only for cycles in which the bank takes a report or
+a scheduler operation, or in which a write to the same index is in flight, and is served in the first cycle
+free of those. Reports to its bank on every other cycle therefore delay it by one cycle at most.
 
 Contract and profile memories are also read by the frame sequence. An access from the AXI side takes
-its turn between two of the sequence's accesses, so a frame in progress sees the contract either before or
-after the write, and the order is free. To change a contract for a known frame, write it while ``BUSY`` is
-low. Counters and ``MAP_CYCLES`` are read as of the ``axi_clk`` edge that samples them.
+its turn between two of the sequence's accesses, and the order is free. Each of the frame's reads of a
+contract (the sweep's and each grant update's) sees it before or after the write, so one grant can take
+its request from the old contract and its cap from the new. To change a contract for a known frame, write
+it while ``BUSY`` is low. Counters and ``MAP_CYCLES`` are read as of the ``axi_clk`` edge that raises
+``RVALID``.
 
 Sensor
 ------
@@ -578,7 +582,7 @@ clock edge after the pin falls.
        synchronizer can deliver the held code once more
 
 After ``rst_n`` is released, the block clears the estimate and grant-history memories, which takes 260
-cycles at 8 banks and 520 at 4, with ``rpt_ready`` low and ``STATUS.INIT_DONE`` clear. An AXI command that
+cycles at 8 banks and 516 at 4, with ``rpt_ready`` low and ``STATUS.INIT_DONE`` clear. An AXI command that
 the core started before a reset of either side is either made whole or not made, never in part. A command
 answered SLVERR because ``rst_n`` fell while it waited may or may not have been made, so software reads the
 row back after a core reset. A command that the AXI

@@ -223,8 +223,8 @@ Levels 2 and 3 run rounds. Every grant update there either grants its whole requ
 or removes the Alloc-ID from the level, or ends the frame. Whole requests grant at least ``QUANTUM`` units,
 and all grants together fit in the frame's capacity *C*, so there are at most ``C / QUANTUM`` of them over
 both levels. Removals are at most one for each listed Alloc-ID and level. The quantum doubles every round
-for eight rounds, so a level has at most 11 rounds, each with a turnaround of about 16 cycles. This gives the
-quantum rule:
+up to round 8 and then stays, so a level has at most 11 rounds, each with a turnaround of about 16 cycles.
+This gives the quantum rule:
 
     updates at levels 2 and 3  <=  C / QUANTUM + 2 x 1,024 + 22 x 16
 
