@@ -31,6 +31,10 @@ RTL_LIST = rtl/files.f
 RTL_FILES = $(if $(wildcard $(RTL_LIST)),$(shell sed -e 's@//.*@@' -e 's/\#.*//' $(RTL_LIST) | awk 'NF && $$1 !~ /^[-+]/ {print $$1}'))
 RTL_INCLUDES = $(if $(wildcard $(RTL_LIST)),$(foreach folder,$(shell sed -n 's/^[[:space:]]*+incdir+//p' $(RTL_LIST) | tr '+' ' '),$(wildcard $(folder)/*)))
 
+# Corrections to the 1.3 RTL and bench, applied after the 1.1 and 1.3 specification patches by every
+# level that is laid out anew
+CORRECTIONS_PATCH = eco/corrections/spec.patch
+
 # Constraints; the SDCs source signoff's port-budget procedures (sdc.tcl) from this file
 FUNC_SDC = constraints/$(DESIGN).func.sdc
 SHIFT_SDC = constraints/$(DESIGN).shift.sdc
@@ -62,6 +66,7 @@ include flow/flexen_dba_1g2/spares.mk
 include flow/flexen_dba_1g2/clock_rule.mk
 include flow/flexen_dba_b4/b4.mk
 include flow/flexen_dba_b4/bench.mk
+include flow/flexen_dba_1g1/1g1.mk
 
 # The layout names the synthesized netlist by its absolute path
 $(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST)

@@ -3,8 +3,8 @@
 # The sub-make builds in the grade's folder and takes only the rules of the main build
 ifneq ($(BUILD),$(GRADE_BUILD))
 
-.PHONY: grade-bench grade-random-start grade-equiv grade-equiv-bad grade-gate-bench grade-gate-bench-synth \
-    grade-gate-bench-bad grade-reset-sim
+.PHONY: grade-bench grade-bench-full grade-random-start grade-equiv grade-equiv-bad grade-gate-bench \
+    grade-gate-bench-synth grade-gate-bench-bad grade-reset-sim
 
 # The bench's runs take the period of the grade's first clock, as sign-off passes it
 GRADE_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(GRADE_SRC)/design.json"))["clocks"][0]["period_ns"])')
@@ -13,6 +13,10 @@ GRADE_PERIOD_PLUSARG = +period_ns=$(GRADE_PERIOD_NS)
 # The locked bench on the grade's RTL, sign-off's design and bench checks
 grade-bench: $(GRADE_SRC)/design.json
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench --out $(GRADE_BUILD)/signoff_bench
+
+# The same with coverage and mutants
+grade-bench-full: $(GRADE_SRC)/design.json
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(GRADE_BUILD)/signoff_bench_full
 
 # Bench runs from random two-state start values, with no reset order rule and no listed miss
 GRADE_SEEDS ?= $(shell seq 1 20)

@@ -2,9 +2,11 @@
 #
 # The function of release 1.3 at clk 833 ps and axi_clk 1,666 ps, laid out anew in the outline and
 # with the pins and M9 supply pins of 1.3. The sources are a copy of the frozen ones with the 1.1 and
-# 1.3 specification patches (and the grade's own RTL patch, where there is one). A sub-make builds the
-# grade in build/flexen_dba_1g2 with the block's synthesis and layout rules, the grade's constraints and
-# the layout scripts in flow/flexen_dba_1g2. The 1.0 to 1.3 builds are not touched.
+# 1.3 specification patches, the corrections patch (and the grade's own RTL patch, where there is
+# one). A sub-make builds the grade in build/flexen_dba_1g2 with the block's synthesis and layout
+# rules, the grade's constraints and the layout scripts in flow/flexen_dba_1g2. The 1.0 to 1.3 builds
+# are not touched. Another level laid out with this flow names itself in GRADE and sets the settings
+# below that differ (flow/flexen_dba_1g1/1g1.mk).
 
 GRADE ?= $(DESIGN)_1g2
 GRADE_DIR = flow/$(GRADE)
@@ -19,8 +21,8 @@ GRADE_RTL_PATCH = $(wildcard $(GRADE_DIR)/rtl.patch)
 # Constraints of each mode: the grade's mission file or the block's shift file, then the 1.3 crossing
 GRADE_FUNC_SDC = $(GRADE_BUILD)/constraints/$(DESIGN).func.sdc
 GRADE_SHIFT_SDC = $(GRADE_BUILD)/constraints/$(DESIGN).shift.sdc
-GRADE_SDC_PARTS_FUNC = constraints/$(GRADE).func.sdc constraints/$(DESIGN).sensor_ready.sdc
-GRADE_SDC_PARTS_SHIFT = constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).sensor_ready.sdc
+GRADE_SDC_PARTS_FUNC ?= constraints/$(GRADE).func.sdc constraints/$(DESIGN).sensor_ready.sdc
+GRADE_SDC_PARTS_SHIFT ?= constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).sensor_ready.sdc
 
 GRADE_FINAL = $(GRADE_BUILD)/final/$(GRADE)
 GRADE_VIEWS = $(GRADE_BUILD)/views
@@ -36,19 +38,23 @@ GRADE_VIEW_FILES = $(GRADE_VIEWS)/$(DESIGN).lef $(foreach suffix,ss tt ff,$(GRAD
 
 GRADE_SYNTH_NETLIST = $(GRADE_BUILD)/synth/synth.v
 
+# Key prefix of the routed stage's misses in signoff/pending
+GRADE_ROUTE_CLEAN_PREFIX ?=
+
 # The block's flow exports its settings, so the sub-make names each of them that differs
 GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) FLOW_BLOCK=$(GRADE) FLOW_BUILD=$(GRADE_BUILD) RTL_LIST=$(GRADE_RTL_LIST) \
     FLOW_NETLIST=$(GRADE_SYNTH_NETLIST) FLOW_ECO_DIR=$(GRADE_DIR)/eco \
     FUNC_SDC=$(GRADE_FUNC_SDC) FLOW_SDC=$(GRADE_FUNC_SDC) FLOW_SHIFT_SDC=$(GRADE_SHIFT_SDC) \
-    SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT)
+    SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) ROUTE_CLEAN_PREFIX=$(GRADE_ROUTE_CLEAN_PREFIX)
 
 ifneq ($(BUILD),$(GRADE_BUILD))
 
 .PHONY: grade-src grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco grade-final grade-gds
 
-# Patched sources: the 1.1 patch, the 1.3 patch and the grade's own, on a copy of the frozen sources
-GRADE_SRC_INPUTS = $(NSR_DIR)/spec.patch $(SENSOR_READY_DIR)/spec.patch $(GRADE_RTL_PATCH) design.json $(RTL_LIST) \
-    $(RTL_FILES) $(wildcard tb/*.sv) $(GRADE_DIR)/design_json.py
+# Patched sources: the 1.1 patch, the 1.3 patch, the corrections and the grade's own, on a copy of the
+# frozen sources
+GRADE_SRC_INPUTS = $(NSR_DIR)/spec.patch $(SENSOR_READY_DIR)/spec.patch $(CORRECTIONS_PATCH) $(GRADE_RTL_PATCH) \
+    design.json $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv) $(GRADE_DIR)/design_json.py
 
 grade-src: $(GRADE_SRC)/design.json
 
@@ -61,6 +67,7 @@ $(GRADE_SRC)/design.json: $(GRADE_SRC)/inputs.sha
 	cp -r rtl tb design.json $(GRADE_SRC)/
 	patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $(NSR_DIR)/spec.patch
 	patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $(SENSOR_READY_DIR)/spec.patch
+	patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $(CORRECTIONS_PATCH)
 	$(if $(GRADE_RTL_PATCH),patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $(GRADE_RTL_PATCH))
 	@if find $(GRADE_SRC) -name '*.rej' | grep -q .; then echo "a patch did not apply"; exit 1; fi
 	mv $(GRADE_SRC)/design.json $(GRADE_SRC)/design.1.3.json
@@ -94,6 +101,18 @@ grade-early: grade-place
 
 grade-route-equiv: grade-route
 	$(GRADE_MAKE) equiv EQUIV_NETLIST=$(abspath $(GRADE_BUILD)/route/$(GRADE).v)
+
+# Floorplan and scan targets on a stage's database (GRADE_CHECK_STAGE), and the routed stage's
+# violations and slack against signoff/pending. Spares stand from the route stage on, so a check
+# of a later stage names the spare list in FLOW_CHECK_SPARE_LIST.
+GRADE_CHECK_STAGE ?= place
+
+.PHONY: grade-check-floorplan grade-check-route
+grade-check-floorplan: $(GRADE_INPUTS)
+	$(GRADE_MAKE) check-floorplan FLOW_CHECK_STAGE=$(GRADE_CHECK_STAGE)
+
+grade-check-route: $(GRADE_INPUTS)
+	$(GRADE_MAKE) check-route
 
 # The rebuilt grade is the released one: its GDS and netlist have the SHA-256 of its release run
 .PHONY: check-release-1.4
@@ -139,10 +158,11 @@ grade-check-lef-bad: grade-views
 	grep -E '^  pin frame_sync: ' $(GRADE_VIEWS)/work/pin_moved.log
 	grep -E '^FAIL lef_pins 1 ' $(GRADE_VIEWS)/work/pin_moved.log
 
-# Supply drop of each rail against the grade's budget (2.28% on VDD, 1.92% on VSS), from sign-off's
-# node voltages. Bad inputs: a VSS node raised just over its budget, and an unparsed line.
-GRADE_VDD_LIMIT = 2.28
-GRADE_VSS_LIMIT = 1.92
+# Supply drop of each rail against the level's budget (the grade's is 2.28% on VDD and 1.92% on VSS),
+# from sign-off's node voltages. Bad inputs: a VSS node raised just over its budget, and an unparsed line.
+GRADE_VDD_LIMIT ?= 2.28
+GRADE_VSS_LIMIT ?= 1.92
+GRADE_VSS_OVER = $(shell awk 'BEGIN { printf "%.2f", $(GRADE_VSS_LIMIT) + 0.01 }')
 GRADE_IR_BAD = $(GRADE_BUILD)/checks/rail_ir_bad
 
 .PHONY: grade-check-rails grade-check-rails-bad
@@ -156,7 +176,7 @@ grade-check-rails-bad:
 	awk -F, -v OFS=, 'NR == 2 { $$6 = sprintf("%.6f", $(IR_SUPPLY_V) * ($(GRADE_VSS_LIMIT) + 0.01) / 100) } { print }' \
 	    $(GRADE_SIGNOFF_OUT)/ir/VSS.voltage.csv > $(GRADE_IR_BAD)/high/VSS.voltage.csv
 	! tclsh checks/rail_ir.tcl $(GRADE_IR_BAD)/high $(IR_SUPPLY_V) $(GRADE_VDD_LIMIT) $(GRADE_VSS_LIMIT) > $(GRADE_IR_BAD)/high.log
-	grep -E '^  VSS over its limit: VSS 1\.93' $(GRADE_IR_BAD)/high.log
+	grep -E '^  VSS over its limit: VSS $(subst .,\.,$(GRADE_VSS_OVER))' $(GRADE_IR_BAD)/high.log
 	cp $(GRADE_SIGNOFF_OUT)/ir/VDD.voltage.csv $(GRADE_IR_BAD)/unparsed/
 	{ cat $(GRADE_SIGNOFF_OUT)/ir/VSS.voltage.csv; echo 'u_sensor,VSS,M5,1.0,2.0,-'; } > $(GRADE_IR_BAD)/unparsed/VSS.voltage.csv
 	! tclsh checks/rail_ir.tcl $(GRADE_IR_BAD)/unparsed $(IR_SUPPLY_V) $(GRADE_VDD_LIMIT) $(GRADE_VSS_LIMIT) > $(GRADE_IR_BAD)/unparsed.log

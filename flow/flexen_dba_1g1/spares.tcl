@@ -1,0 +1,1 @@
+../flexen_dba_1g2/spares.tcl

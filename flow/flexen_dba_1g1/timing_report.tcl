@@ -1,0 +1,1 @@
+../flexen_dba_1g2/timing_report.tcl
