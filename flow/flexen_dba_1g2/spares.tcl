@@ -14,6 +14,10 @@ set spare_kit {
 set tie_high {nand2 and2 ao22}
 set island_count 44
 set spare_reach 30.0
+set plan_attempts 4
+if {![info exists spare_uncovered]} {
+    set spare_uncovered {}
+}
 
 proc centre {inst} {
     set box [$inst getBBox]
@@ -141,12 +145,15 @@ set centres [fit_centres $centres $points]
 # Island count
 # Where the lattice has more points than island_count, the island that serves the fewest cells
 # goes, and where it has fewer, one is added at the place farthest from all. A new fit follows
-# each change.
+# each change. The island nearest a cell that an earlier plan left out of reach stays.
 while {[llength $centres] / 2 > $island_count} {
     set served [lrepeat [expr {[llength $centres] / 2}] 0]
     foreach {x y} $points weight $point_weights {
         set index [lindex [nearest $centres $x $y] 0]
         lset served $index [expr {[lindex $served $index] + $weight}]
+    }
+    foreach {x y} $spare_uncovered {
+        lset served [lindex [nearest $centres $x $y] 0] [llength $logic]
     }
     set index [lsearch -exact $served [tcl::mathfunc::min {*}$served]]
     set centres [fit_centres [lreplace $centres [expr {2 * $index}] [expr {2 * $index + 1}]] $points]
@@ -365,10 +372,34 @@ for {set island 0} {$island < $island_count} {incr island} {
 }
 set reach_worst 0
 foreach {x y} [placed_logic $block] {
-    set reach_worst [expr {max($reach_worst, [lindex [nearest $places $x $y] 1])}]
+    set reach [lindex [nearest $places $x $y] 1]
+    if {$reach > $reach_worst} {
+        set reach_worst $reach
+        set far_cell [list $x $y]
+    }
 }
+
+# Plan again
+# A plan can drop the island of a small group of cells, such as those at the south end of a
+# channel, and leave them out of reach. The spares are then removed and the islands planned again
+# with the island nearest that group held.
 if {$reach_worst > [dbu $spare_reach]} {
-    error [format "a logic cell lies %.1f um from every spare island, over %.1f um" [microns $reach_worst] $spare_reach]
+    set message [format "a logic cell lies %.1f um from every spare island, over %.1f um" [microns $reach_worst] $spare_reach]
+    if {[llength $spare_uncovered] / 2 >= $plan_attempts - 1} {
+        error $message
+    }
+    puts "Spare plan: $message, at [lmap value $far_cell {format %.1f [microns $value]}]; planning again"
+    lappend spare_uncovered {*}$far_cell
+    for {set island 0} {$island < $island_count} {incr island} {
+        foreach suffix {hi lo} {
+            odb::dbNet_destroy [$block findNet [format spare_%02d_%s $island $suffix]]
+        }
+    }
+    foreach inst $spares {
+        odb::dbInst_destroy $inst
+    }
+    source [info script]
+    return
 }
 
 # Spare flop clocks
