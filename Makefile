@@ -78,43 +78,34 @@ ROUTE_NETLIST ?= $(BUILD)/route/$(DESIGN).v
 FINAL_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 
-# Sources, bench, coverage and mutants, the early sign-off of the placed design, the flow through
-# detailed routing with its netlist proved against the RTL, and the floorplan and scan targets.
-# Release 1.1 adds its bench, which must fail on the 1.0 RTL, and its ECO stage on the routed 1.0
-# database, proved against the patched RTL. Release 1.2 adds the spare stage on the 1.1 database,
-# its proof against the 1.1 RTL and its frozen table and goals, whose locked part needs the bench and
-# the placement figures too. Release 1.3 adds its bench with the directed run of review case S8, that
-# run's failure on the 1.2 RTL, its random-start runs without the reset order rule, the metal-only stage
-# on the 1.2 database, its routed checks, sign-off's frozen table and goals, and its proof against the
-# patched RTL: the reference netlist against the RTL, and sign-off's equiv check of the layout against
-# the reference netlist. The bench also runs from random
-# start values, and must fail there with the reset drive of the 1.0 bench. The bench checks need no
-# layout, so `make -j3 ci` runs them beside the flow.
-.PHONY: ci ci-bench ci-early ci-equiv ci-nsr ci-nsr-layout ci-random-start ci-spare-layout ci-sensor-ready \
-    ci-sensor-ready-layout ci-grade ci-grade-layout ci-grade-frozen ci-b4 ci-b4-layout early
-ci: ci-bench ci-early ci-equiv check-floorplan check-route ci-nsr ci-nsr-layout ci-random-start ci-spare-layout \
-    ci-sensor-ready ci-sensor-ready-layout ci-grade ci-grade-layout ci-grade-frozen ci-b4 ci-b4-layout
+# CI: the three levels that carry the corrected RTL, each with sign-off's lock, design and bench checks,
+# random starts from five seeds with no listed miss, the proof of its reference netlist against the RTL,
+# its flow through detailed routing, the early sign-off of the placed design, the floorplan and scan
+# check on the placed design, router cleanliness and the proof of the routed netlist. The 1.1 GHz block
+# and the derivative add coverage and mutants, and the grade adds sign-off's frozen table and goals
+# against the block's final database. `make -j3 ci` runs the three levels side by side.
+.PHONY: ci ci-1g1 ci-1g1-layout ci-grade ci-grade-layout ci-grade-frozen ci-b4 ci-b4-layout
+ci: ci-1g1 ci-1g1-layout ci-grade ci-grade-layout ci-grade-frozen ci-b4 ci-b4-layout
 
-# Seeds of the 1.3 random-start runs in CI; the release run takes 20 or more
-CI_SENSOR_READY_SEEDS ?= 1 2 3 4 5
+# The 1.1 GHz block, flexen_dba_1g1
+CI_1G1_SEEDS ?= 1 2 3 4 5
 
-ci-sensor-ready: sensor-ready-src
-	$(MAKE) sensor-ready-bench
-	$(MAKE) sensor-ready-bench-1.2
-	$(MAKE) sensor-ready-random-start SENSOR_READY_SEEDS="$(CI_SENSOR_READY_SEEDS)"
-	$(MAKE) sensor-ready-random-start-1.2
+ci-1g1: 1g1-src
+	$(MAKE) 1g1-bench-full
+	$(MAKE) 1g1-random-start LEVEL_1G1_SEEDS="$(CI_1G1_SEEDS)"
+	$(MAKE) 1g1-equiv
 
-ci-sensor-ready-layout: ci-spare-layout sensor-ready-src
-	$(MAKE) sensor-ready-equiv
-	$(MAKE) sensor-ready-check-route
-	$(MAKE) $(SENSOR_READY_FINAL).def
-	signoff run $(SENSOR_READY_SIGNOFF_CONFIG) --only lock,design,bench,placement,frozen,goals,equiv \
-	    --out $(SENSOR_READY_BUILD)/signoff_frozen
+# The level's sub-makes share its sources and synthesis, so its layout follows its bench. The final
+# stage writes the DEF that the grade's frozen table starts from.
+ci-1g1-layout: ci-1g1
+	$(MAKE) 1g1-route
+	$(MAKE) 1g1-early
+	FLOW_CHECK_SPARE_LIST= $(MAKE) 1g1-check-floorplan LEVEL_1G1_CHECK_STAGE=place
+	$(MAKE) 1g1-check-route
+	$(MAKE) 1g1-route-equiv
+	$(MAKE) 1g1-final
 
-# Release 1.4, the 1.2 GHz grade: its bench at 833 ps, random-start runs and the proof of its reference
-# netlist; its flow through detailed routing with the early sign-off of the placed design, the
-# floorplan and scan checks, router cleanliness, the proof of the routed netlist against the RTL, and
-# sign-off's frozen table against 1.3
+# The 1.2 GHz grade, flexen_dba_1g2, with its bench at 833 ps
 CI_GRADE_SEEDS ?= 1 2 3 4 5
 
 ci-grade: grade-src
@@ -122,8 +113,7 @@ ci-grade: grade-src
 	$(MAKE) grade-random-start GRADE_SEEDS="$(CI_GRADE_SEEDS)"
 	$(MAKE) grade-equiv
 
-# The grade's sub-makes share its sources and synthesis, so its layout follows its bench; its frozen
-# table needs the 1.3 final database, which ci-sensor-ready-layout builds
+# The grade's sub-makes share its sources and synthesis, so its layout follows its bench
 ci-grade-layout: ci-grade
 	$(MAKE) grade-route
 	$(MAKE) grade-early
@@ -132,13 +122,10 @@ ci-grade-layout: ci-grade
 	$(MAKE) grade-route-equiv
 	$(MAKE) grade-final
 
-ci-grade-frozen: ci-grade-layout ci-sensor-ready-layout
+ci-grade-frozen: ci-grade-layout ci-1g1-layout
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,placement,frozen,goals --out $(GRADE_BUILD)/signoff_frozen
 
-# Release 1.5, the 4-bank derivative: its bench at four banks with coverage and mutants and its random
-# starts; the proof of its reference netlist and its flow through detailed routing with the early
-# sign-off of the placed design, the floorplan and scan checks, router cleanliness and the proof of the
-# routed netlist against the RTL
+# The 4-bank derivative, flexen_dba_b4, with its bench at four banks
 CI_B4_SEEDS ?= 1 2 3 4 5
 
 ci-b4: b4-src
@@ -155,6 +142,30 @@ ci-b4-layout: b4-src
 	FLOW_CHECK_SPARE_LIST= $(MAKE) b4-check-floorplan B4_CHECK_STAGE=place
 	$(MAKE) b4-check-route
 	$(MAKE) b4-route-equiv
+
+# Checks of releases 1.0 to 1.3, outside CI. Each rebuilds the released databases that it reads:
+# release 1.0's bench, coverage and mutants, its early sign-off and the proof of its routed netlist;
+# the bench from random start values, its failure with the reset drive of the 1.0 bench and its pass
+# under the S8 reset rule; release 1.1's bench and its failure on the 1.0 RTL, and the proof and
+# routed check of its ECO stage; release 1.2's proof, routed check, frozen table and goals; release
+# 1.3's bench with the directed S8 runs, their failure on the 1.2 RTL, random starts and their failure
+# on the 1.2 RTL, and the proof, routed check, frozen table and goals of its metal-only stage.
+.PHONY: ci-bench ci-early ci-equiv ci-random-start ci-nsr ci-nsr-layout ci-spare-layout ci-sensor-ready \
+    ci-sensor-ready-layout early
+CI_SENSOR_READY_SEEDS ?= 1 2 3 4 5
+
+ci-sensor-ready: sensor-ready-src
+	$(MAKE) sensor-ready-bench
+	$(MAKE) sensor-ready-bench-1.2
+	$(MAKE) sensor-ready-random-start SENSOR_READY_SEEDS="$(CI_SENSOR_READY_SEEDS)"
+	$(MAKE) sensor-ready-random-start-1.2
+
+ci-sensor-ready-layout: ci-spare-layout sensor-ready-src
+	$(MAKE) sensor-ready-equiv
+	$(MAKE) sensor-ready-check-route
+	$(MAKE) $(SENSOR_READY_FINAL).def
+	signoff run $(SENSOR_READY_SIGNOFF_CONFIG) --only lock,design,bench,placement,frozen,goals,equiv \
+	    --out $(SENSOR_READY_BUILD)/signoff_frozen
 
 ci-random-start: bench-random-start
 	$(MAKE) bench-random-start-bad
@@ -180,23 +191,25 @@ ci-equiv: route
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early
 
-# Every stage from a clean checkout to GDS and the hand-off views, then sign-off and the checks of our own
+# Sign-off of every level that carries the corrected RTL, from a clean checkout: the 1.1 GHz block and
+# the 1.2 GHz grade to GDS and their hand-off views, the derivative to GDS, each with its four-state
+# reset run, directed S8 runs, `signoff run` and the checks of our own
 .PHONY: signoff
-signoff: final gds views
+signoff:
+	$(MAKE) 1g1-signoff
+	$(MAKE) grade-signoff
+	$(MAKE) b4-signoff
+
+# Release 1.0 from a clean checkout to GDS and the hand-off views, then sign-off, the checks of our own
+# and the release record. Releases 1.1 to 1.3 have nsr-signoff, spare-signoff and sensor-ready-signoff.
+.PHONY: signoff-1.0
+signoff-1.0: final gds views
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim RESET_NETLIST=$(FINAL_NETLIST)
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) checks check-route
 	$(MAKE) check-floorplan FLOW_CHECK_STAGE=final
 	$(MAKE) check-release-1.0
-	$(MAKE) nsr-signoff
-	$(MAKE) check-release-1.1
-	$(MAKE) spare-signoff
-	$(MAKE) check-release-1.2
-	$(MAKE) sensor-ready-signoff
-	$(MAKE) check-release-1.3
-	$(MAKE) grade-signoff
-	$(MAKE) b4-signoff
 
 # The rebuilt 1.0 database is the released one: its GDS and netlist have the SHA-256 of the release run
 .PHONY: check-release-1.0

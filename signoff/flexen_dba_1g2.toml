@@ -1,8 +1,8 @@
 include = "signoff/flexen_dba_1g2.limits.toml"
 design = "build/flexen_dba_1g2/src/design.json"
 
-# The 1.2 GHz grade of flexen_dba: the function of release 1.3 at clk 833 ps, laid out anew in the
-# outline and with the pins and M9 supply pins of release 1.3.
+# The 1.2 GHz grade of flexen_dba: the function of the 1.1 GHz block at clk 833 ps, laid out anew in
+# its outline and with its pins and M9 supply pins.
 
 # axi_clk comes from the source of clk, with its rising edges on every other clk rising edge
 related_clocks = [["clk", "axi_clk"]]
@@ -91,13 +91,14 @@ what = "unread_input"
 names = ["rpt_data[24]", "rpt_data[25]", "rpt_data[26]", "rpt_data[27]", "rpt_data[28]", "rpt_data[29]", "rpt_data[30]", "rpt_data[31]", "rpt_data[32]", "rpt_data[33]", "rpt_data[34]", "rpt_data[35]", "rpt_data[36]", "rpt_data[37]", "rpt_data[38]", "rpt_data[39]", "rpt_data[40]", "rpt_data[41]", "rpt_data[42]", "rpt_data[43]", "rpt_data[44]", "rpt_data[45]", "rpt_data[46]"]
 reason = "bits 46:24 of the report word are reserved and ignored, as doc/interface.rst states"
 
-# Against the released 1.3 database: the chip places either grade in the same slot, so ports, pin
-# shapes, pin order, outline and the M9 supply pins are those of 1.3. Everything else is laid out anew.
+# Against the final database of the 1.1 GHz block, flexen_dba_1g1: the chip places either grade in the
+# same slot, so ports, pin shapes, pin order, outline and the M9 supply pins are the block's. Everything
+# else is laid out anew.
 [frozen]
-start = "build/flexen_dba_sensor_ready/final/flexen_dba.def"
+start = "build/flexen_dba_1g1/final/flexen_dba_1g1.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M9"]
-reason = "the grade is a drop-in replacement for release 1.3"
+reason = "the grade is a drop-in replacement for the 1.1 GHz block"
 
 # Hand-off views of the grade, held to the ones that make grade-views writes from its final database
 [[rebuilt]]
