@@ -6,8 +6,8 @@
 source $::env(FLOW_DIR)/flexen_dba/config.tcl
 
 # Floorplan
-# The outline is derived from the trial synthesis in the plan (section on the derivative's outline).
-set outline {}
+# Fixed from the trial synthesis: the smallest 2:1 outline that holds it at 62%
+set outline {275.4 137.7}
 
 # Macro arrangement
 # Each bank takes two columns, one per macro half, contract over history, facing each other across
