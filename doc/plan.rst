@@ -759,9 +759,10 @@ The outline is the smallest 2:1 outline, in height steps of 2.7 um, that holds t
      - 61.1%
 
 The derivative's outline is 275.4 x 137.7 um, 37,922.6 um2 of die, against 291.6 x 145.8 um for eight
-banks. From the trial synthesis on it is the derivative's die area, set in its layout settings, so a later
-synthesis moves neither the outline nor the pins and the sensor. At that step 45% of the width (123.93 um) and 60% of the height (82.62 um) fall on the site and row
-grid, so the sensor corner is exact.
+banks. At that step 45% of the width (123.93 um) and 60% of the height (82.62 um) fall on the site and row
+grid, so the sensor corner is exact. From the trial synthesis on, this outline is the derivative's die
+area, set in its layout settings, so a later synthesis moves neither the outline nor the pins and the
+sensor.
 
 Floorplan
 ~~~~~~~~~
