@@ -167,5 +167,43 @@ check-floorplan: $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/$(FLOW_BLOCK).odb
 	    status=$$?; grep -E '^(PASS|FAIL|CHECK)' $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/check_floorplan.log; \
 	    grep -q '^CHECK PASSED' $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/check_floorplan.log && test $$status -eq 0
 
+# Floorplan check on a wrong setting. A copy of the flow's scripts has one line of one settings file
+# changed (FLOW_BAD_FILE, FLOW_BAD_FROM, FLOW_BAD_TO). The check reads that copy with the stage's own
+# database, or with one that FLOW_BAD_STAGES lay out from the copy, at FLOW_BAD_CELL_AREA if set. It
+# must fail, each item of FLOW_BAD_ITEMS must fail, and a failing line must hold FLOW_BAD_TEXT.
+FLOW_BAD_NAME ?= setting
+FLOW_BAD_DIR = $(FLOW_BUILD)/check_bad/$(FLOW_BAD_NAME)
+FLOW_BAD_STAGES ?=
+FLOW_BAD_CELL_AREA ?= 0
+FLOW_BAD_DB = $(if $(FLOW_BAD_STAGES),$(FLOW_BAD_DIR)/$(lastword $(FLOW_BAD_STAGES)),$(FLOW_BUILD)/$(FLOW_CHECK_STAGE))/$(FLOW_BLOCK).odb
+
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(if $(FLOW_BAD_STAGES),$(FLOW_NETLIST) $(FLOW_SDC),$(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/$(FLOW_BLOCK).odb)
+	$(if $(PNR),,$(error PNR is not set; tools/tools.mk defines it))
+	rm -rf $(FLOW_BAD_DIR)
+	mkdir -p $(FLOW_BAD_DIR)/check
+	cp -r $(FLOW_DIR) $(FLOW_BAD_DIR)/flow
+	FROM='$(FLOW_BAD_FROM)' TO='$(FLOW_BAD_TO)' perl -i -pe '$$_ = "$$ENV{TO}\n" if $$_ eq "$$ENV{FROM}\n"' \
+	    $(FLOW_BAD_DIR)/flow/$(FLOW_BAD_FILE)
+	test "$$(diff $(FLOW_DIR)/$(FLOW_BAD_FILE) $(FLOW_BAD_DIR)/flow/$(FLOW_BAD_FILE) | grep -c '^[<>]')" -eq 2
+	@for stage in $(FLOW_BAD_STAGES); do \
+	    echo "layout stage $$stage from the changed settings"; \
+	    mkdir -p $(FLOW_BAD_DIR)/$$stage; \
+	    FLOW_DIR=$(abspath $(FLOW_BAD_DIR))/flow FLOW_BUILD=$(abspath $(FLOW_BAD_DIR)) FLOW_STAGE_DIR=$(abspath $(FLOW_BAD_DIR))/$$stage \
+	    FLOW_CELL_AREA=$(FLOW_BAD_CELL_AREA) $(PNR) $(FLOW_BAD_DIR)/flow/$(FLOW_BLOCK)/$$stage.tcl > $(FLOW_BAD_DIR)/$$stage/$$stage.log 2>&1 \
+	        || { tail -20 $(FLOW_BAD_DIR)/$$stage/$$stage.log; exit 1; }; \
+	done
+	FLOW_DIR=$(abspath $(FLOW_BAD_DIR))/flow FLOW_STAGE_DIR=$(abspath $(FLOW_BAD_DIR))/check FLOW_CHECK_DB=$(abspath $(FLOW_BAD_DB)) \
+	    $(PNR) $(FLOW_DIR)/checks/check_floorplan.tcl > $(FLOW_BAD_DIR)/check_floorplan.log 2>&1; \
+	    echo $$? > $(FLOW_BAD_DIR)/check_floorplan.status
+	grep -E '^(FAIL|CHECK)' $(FLOW_BAD_DIR)/check_floorplan.log || tail -5 $(FLOW_BAD_DIR)/check_floorplan.log
+	test "$$(cat $(FLOW_BAD_DIR)/check_floorplan.status)" -eq 1
+	grep -q '^CHECK FAILED: [0-9]* of ' $(FLOW_BAD_DIR)/check_floorplan.log
+	for item in $(FLOW_BAD_ITEMS); do \
+	    grep -q "^FAIL $$item " $(FLOW_BAD_DIR)/check_floorplan.log || { echo "$$item did not fail"; exit 1; }; \
+	done
+	grep '^FAIL ' $(FLOW_BAD_DIR)/check_floorplan.log | grep -qF -- '$(FLOW_BAD_TEXT)'
+	@echo "check-floorplan-bad: the floorplan check fails with $(FLOW_BAD_TO) in $(FLOW_BAD_FILE)"
+
 .PHONY: flow-force
 flow-force:

@@ -16,6 +16,23 @@ proc box_overlaps {a b} {
     return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
+# Equal lists, with numbers compared as numbers
+proc same_figures {value wanted} {
+    if {[llength $value] != [llength $wanted]} {
+        return 0
+    }
+    foreach item $value figure $wanted {
+        if {[string is double -strict $item] && [string is double -strict $figure]} {
+            if {abs($item - $figure) > 1e-9} {
+                return 0
+            }
+        } elseif {$item ne $figure} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc dbu_box {object} {
     return [list [$object xMin] [$object yMin] [$object xMax] [$object yMax]]
 }
@@ -102,14 +119,48 @@ if {[catch {
     set die [$block getDieArea]
     set core [$block getCoreArea]
 
+    # Specified floorplan and scan targets
+    # The floorplan, pin and scan scripts read the same settings file as this check, so the
+    # figures are written here. A wrong setting then fails the check instead of moving its target.
+    set specified_outlines {
+        flexen_dba     {291.6 145.8}
+        flexen_dba_1g1 {291.6 145.8}
+        flexen_dba_1g2 {291.6 145.8}
+        flexen_dba_b4  {275.4 137.7}
+    }
+    if {![dict exists $specified_outlines $block_name]} {
+        error "no specified outline for layout $block_name"
+    }
+    set specified [dict create \
+        outline [dict get $specified_outlines $block_name] \
+        core_utilization 0.62 \
+        sensor_corner {0.45 0.60} \
+        sensor_ring 6.0 \
+        south_pin_layers {M5 M7} \
+        west_pin_layers {M4 M6} \
+        scan_chains {clk 14 axi_clk 1 sensor_clk 1}]
+
+    # Settings against the specification
+    set differing {}
+    dict for {name figure} $specified {
+        if {![info exists $name]} {
+            lappend differing "$name unset against {$figure}"
+        } elseif {![same_figures [set $name] $figure]} {
+            lappend differing "$name {[set $name]} against {$figure}"
+        }
+    }
+    result settings [expr {[llength $differing] == 0}] [format "%d of %d settings as specified%s" \
+        [expr {[dict size $specified] - [llength $differing]}] [dict size $specified] \
+        [expr {[llength $differing] ? ", differing: [join $differing {, }]" : ""}]]
+
     # Outline
+    lassign [dict get $specified outline] specified_width specified_height
     set die_width [microns [$die dx]]
     set die_height [microns [$die dy]]
-    result outline_2to1 [expr {[$die dx] == 2 * [$die dy]}] [format "%.3f x %.3f um" $die_width $die_height]
+    result outline [expr {[$die dx] == [dbu $specified_width] && [$die dy] == [dbu $specified_height] && [$die dx] == 2 * [$die dy]}] \
+        [format "%.3f x %.3f um, specified %.3f x %.3f" $die_width $die_height $specified_width $specified_height]
 
     # Starting utilization
-    # A computed die must be the smallest of its 2.7 um steps that holds the synthesized
-    # cells and the macros at the target.
     set property [odb::dbDoubleProperty_find $block flow_cell_area]
     if {$property eq "NULL"} {
         error "the database does not record the synthesized cell area"
@@ -127,12 +178,10 @@ if {[catch {
     set smaller_core [expr {(2 * ($die_height - $step) - 2 * $margin_x) * ($die_height - $step - 2 * $margin_y)}]
     set utilization [expr {($cell_area + $macro_area) / $core_area}]
     set smaller_utilization [expr {($cell_area + $macro_area) / $smaller_core}]
-    # A fixed outline need only hold the cells at the target.
-    set fixed [odb::dbBoolProperty_find $block flow_outline_fixed]
-    set smallest [expr {$fixed ne "NULL" && [$fixed getValue] ? 1 : $smaller_utilization > $core_utilization}]
-    result utilization [expr {$utilization <= $core_utilization && $smallest}] \
+    set target_utilization [dict get $specified core_utilization]
+    result utilization [expr {$utilization <= $target_utilization}] \
         [format "%.1f%% at the floorplan (target %.0f%%, one step smaller %.1f%%)" \
-            [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * $smaller_utilization}]]
+            [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $smaller_utilization}]]
 
     # Sensor position
     set sensor ""
@@ -145,8 +194,9 @@ if {[catch {
         error "expected one pvt_sensor, found [llength $sensor]"
     }
     set sensor_box [dbu_box [$sensor getBBox]]
-    set want_x [expr {round([lindex $sensor_corner 0] * [$die dx])}]
-    set want_y [expr {round([lindex $sensor_corner 1] * [$die dy])}]
+    lassign [dict get $specified sensor_corner] fraction_x fraction_y
+    set want_x [expr {round($fraction_x * [$die dx])}]
+    set want_y [expr {round($fraction_y * [$die dy])}]
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set on_grid [expr {([lindex $sensor_box 0] - [$core xMin]) % $site_width == 0 && ([lindex $sensor_box 1] - [$core yMin]) % [[[lindex [$block getRows] 0] getSite] getHeight] == 0}]
     result sensor_position [expr {[lindex $sensor_box 0] == $want_x && [lindex $sensor_box 1] == $want_y && $on_grid \
@@ -155,7 +205,7 @@ if {[catch {
             [microns $want_x] [microns $want_y] [$sensor getOrient] [$sensor getPlacementStatus]]
 
     # Sensor ring: no cell, no row, a hard placement blockage, M1-M3 blocked and unused
-    set ring [dbu $sensor_ring]
+    set ring [dbu [dict get $specified sensor_ring]]
     lassign $sensor_box x0 y0 x1 y1
     set ring_box [list [expr {$x0 - $ring}] [expr {$y0 - $ring}] [expr {$x1 + $ring}] [expr {$y1 + $ring}]]
     set intruders 0
@@ -266,11 +316,11 @@ if {[catch {
         set layer [[$box getTechLayer] getName]
         if {[$box yMin] == [$die yMin]} {
             lappend south [list $name [expr {[$box xMin] + [$box xMax]}]]
-            if {$layer ni $south_pin_layers} {
+            if {$layer ni [dict get $specified south_pin_layers]} {
                 lappend wrong_layer $name
             }
         } elseif {[$box xMin] == [$die xMin]} {
-            if {$layer ni $west_pin_layers} {
+            if {$layer ni [dict get $specified west_pin_layers]} {
                 lappend wrong_layer $name
             }
             if {$name in $wanted} {
@@ -360,7 +410,7 @@ if {[catch {
     # Scan chains: traced back from each scan_out through the SI pins to scan_in, through
     # any buffers and inverters that repair put in between and the scan_mode gates
     set expected_clocks {}
-    foreach {clock count} $scan_chains {
+    foreach {clock count} [dict get $specified scan_chains] {
         lappend expected_clocks {*}[lrepeat $count $clock]
     }
     set chained {}

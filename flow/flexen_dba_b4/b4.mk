@@ -170,3 +170,31 @@ eco_inputs += $(B4_BLOCK_SCRIPTS)/config.tcl $(B4_BLOCK_SCRIPTS)/eco.tcl $(B4_GR
 final_inputs += $(B4_BLOCK_SCRIPTS)/config.tcl
 
 endif
+
+# Own checks on wrong inputs
+# Each must fail with its stated message. The floorplan check reads copies of the settings with one
+# wrong value, first with the stage's database and then, in the layout cases, with a floorplan and
+# placement made from that copy. The cheap cases run before each floorplan check of the derivative.
+ifneq ($(BUILD),$(B4_BUILD))
+
+.PHONY: b4-check-floorplan-bad b4-check-floorplan-bad-layout
+B4_RING_SETTING = FLOW_BAD_FILE=flexen_dba/config.tcl FLOW_BAD_FROM='set sensor_ring 6.0' FLOW_BAD_TO='set sensor_ring 5.0' \
+    FLOW_BAD_TEXT='sensor_ring {5.0} against {6.0}'
+B4_OUTLINE_SETTING = FLOW_BAD_FILE=$(B4)/config.tcl FLOW_BAD_FROM='set outline {275.4 137.7}' FLOW_BAD_TO='set outline {}'
+
+b4-check-floorplan: b4-check-floorplan-bad
+
+b4-check-floorplan-bad: $(B4_INPUTS)
+	$(B4_MAKE) check-floorplan-bad FLOW_CHECK_STAGE=$(B4_CHECK_STAGE) FLOW_BAD_NAME=ring $(B4_RING_SETTING) FLOW_BAD_ITEMS=settings
+	$(B4_MAKE) check-floorplan-bad FLOW_CHECK_STAGE=$(B4_CHECK_STAGE) FLOW_BAD_NAME=outline $(B4_OUTLINE_SETTING) \
+	    FLOW_BAD_ITEMS=settings FLOW_BAD_TEXT='outline {} against {275.4 137.7}'
+
+# A 5 um ring laid out as set, and an outline computed again from a synthesis 7% larger than the
+# trial one (5,507 um2 of cells), which moves it one step
+b4-check-floorplan-bad-layout: $(B4_INPUTS)
+	$(B4_MAKE) check-floorplan-bad FLOW_BAD_NAME=ring_layout $(B4_RING_SETTING) FLOW_BAD_STAGES='floorplan place' \
+	    FLOW_BAD_ITEMS='settings ring_blockage'
+	$(B4_MAKE) check-floorplan-bad FLOW_BAD_NAME=outline_layout $(B4_OUTLINE_SETTING) FLOW_BAD_STAGES='floorplan place' \
+	    FLOW_BAD_CELL_AREA=5900 FLOW_BAD_ITEMS='settings outline' FLOW_BAD_TEXT='280.800 x 140.400 um, specified 275.400 x 137.700'
+
+endif
