@@ -174,15 +174,18 @@ endif
 # Own checks on wrong inputs
 # Each must fail with its stated message. The floorplan check reads copies of the settings with one
 # wrong value, first with the stage's database and then, in the layout cases, with a floorplan and
-# placement made from that copy. The cheap cases run before each floorplan check of the derivative.
+# placement made from that copy. The routed check reads the route stage's report with one marker
+# more, one listed marker fewer, and signoff/pending with the derivative's row stripped of its terms.
+# The cheap cases run before each floorplan and routed check of the derivative.
 ifneq ($(BUILD),$(B4_BUILD))
 
-.PHONY: b4-check-floorplan-bad b4-check-floorplan-bad-layout
+.PHONY: b4-check-floorplan-bad b4-check-floorplan-bad-layout b4-check-route-bad
 B4_RING_SETTING = FLOW_BAD_FILE=flexen_dba/config.tcl FLOW_BAD_FROM='set sensor_ring 6.0' FLOW_BAD_TO='set sensor_ring 5.0' \
     FLOW_BAD_TEXT='sensor_ring {5.0} against {6.0}'
 B4_OUTLINE_SETTING = FLOW_BAD_FILE=$(B4)/config.tcl FLOW_BAD_FROM='set outline {275.4 137.7}' FLOW_BAD_TO='set outline {}'
 
 b4-check-floorplan: b4-check-floorplan-bad
+b4-check-route: b4-check-route-bad
 
 b4-check-floorplan-bad: $(B4_INPUTS)
 	$(B4_MAKE) check-floorplan-bad FLOW_CHECK_STAGE=$(B4_CHECK_STAGE) FLOW_BAD_NAME=ring $(B4_RING_SETTING) FLOW_BAD_ITEMS=settings
@@ -196,5 +199,34 @@ b4-check-floorplan-bad-layout: $(B4_INPUTS)
 	    FLOW_BAD_ITEMS='settings ring_blockage'
 	$(B4_MAKE) check-floorplan-bad FLOW_BAD_NAME=outline_layout $(B4_OUTLINE_SETTING) FLOW_BAD_STAGES='floorplan place' \
 	    FLOW_BAD_CELL_AREA=5900 FLOW_BAD_ITEMS='settings outline' FLOW_BAD_TEXT='280.800 x 140.400 um, specified 275.400 x 137.700'
+
+B4_ROUTE_BAD = $(B4_BUILD)/checks/route_bad
+B4_ROUTE_REPORT = $(B4_BUILD)/route/route_drc.rpt
+B4_ROUTE_LOG = $(B4_BUILD)/route/route.log
+
+# Each case runs the check and keeps its exit status beside its log
+define b4_route_bad
+	tclsh checks/route_clean.tcl $(B4_ROUTE_LOG) $(1) $(2) b4_ > $(B4_ROUTE_BAD)/$(3).log; \
+	    echo $$? > $(B4_ROUTE_BAD)/$(3).status; cat $(B4_ROUTE_BAD)/$(3).log
+endef
+
+b4-check-route-bad: b4-route
+	rm -rf $(B4_ROUTE_BAD)
+	mkdir -p $(B4_ROUTE_BAD)
+	{ cat $(B4_ROUTE_REPORT); printf '%s\n' 'violation type: Short' '	srcs: net:net4275 net:net4277' \
+	    '	bbox = (21.3600, 64.1710) - (21.4200, 64.2130) on Layer M2'; } > $(B4_ROUTE_BAD)/extra.rpt
+	$(call b4_route_bad,$(B4_ROUTE_BAD)/extra.rpt,signoff/pending,extra)
+	test "$$(cat $(B4_ROUTE_BAD)/extra.status)" -eq 1
+	grep -q '^FAIL route_clean .*: 1 Short on M2 where b4_route_drc lists 0$$' $(B4_ROUTE_BAD)/extra.log
+	awk 'NR == FNR { if (/violation type:/) last = FNR; next } FNR < last' $(B4_ROUTE_REPORT) $(B4_ROUTE_REPORT) > $(B4_ROUTE_BAD)/fewer.rpt
+	$(call b4_route_bad,$(B4_ROUTE_BAD)/fewer.rpt,signoff/pending,fewer)
+	test "$$(cat $(B4_ROUTE_BAD)/fewer.status)" -eq 1
+	grep -Eq '^FAIL route_clean .*: [0-9]+ [^:]+ on M[0-9] where b4_route_drc lists [1-9][0-9]*$$' $(B4_ROUTE_BAD)/fewer.log
+	sed -E 's/^(b4_route_drc +)(\[[^]]*\] *)+/\1/' signoff/pending > $(B4_ROUTE_BAD)/pending
+	! cmp -s signoff/pending $(B4_ROUTE_BAD)/pending
+	$(call b4_route_bad,$(B4_ROUTE_REPORT),$(B4_ROUTE_BAD)/pending,row)
+	test "$$(cat $(B4_ROUTE_BAD)/row.status)" -eq 2
+	grep -q '^FAIL route_clean cannot run: the row b4_route_drc in ' $(B4_ROUTE_BAD)/row.log
+	@echo "b4-check-route-bad: the routed check fails on a marker that the row does not list, on one listed marker missing and on a row without its terms"
 
 endif
