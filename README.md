@@ -38,11 +38,11 @@ trial synthesis (37,668 cells, 5,507.1 um2) and the macros at 62%: 61.1% at the 
 first full pass (run 027, on commit f8c6a67) went through routing, GDS and a whole sign-off, which left three
 router markers at one estimate file's write-mask ties; an ECO patch that merges the tie nets that the
 router names cleared them, and the pass then gave SIGNOFF PASS (28 checks) with every own check passing.
-The route stage itself keeps four markers, listed in signoff/pending for CI's routed check. The figures
-below are those of run 027's final sign-off, on commit bc75747, which records them in runs/signoff.csv,
-unless the row names run 025 or 026. `.ci/run` with the derivative's steps passed alone on a fresh clone
-of 7d8d103 in 2,430 s (run 028). The route stage's markers, the views, the integration notes, the DRC
-review and the release are the next work.
+The route stage itself keeps four markers, listed in signoff/pending by count, layer and type for CI's
+routed check. The figures below are those of run 027's final sign-off, on commit bc75747, which records
+them in runs/signoff.csv, unless the row names run 025 or 026. `.ci/run` with the derivative's steps
+passed alone on a fresh clone of 7d8d103 in 2,430 s (run 028). The route stage's markers, the views, the
+integration notes, the DRC review and the release are the next work.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -336,7 +336,8 @@ command, which is the project's sign-off. `build/` holds every result and is nev
 | `make grade-check-clock-rule`, `grade-check-clock-rule-bad` | the grade's clock rule by layer and the coupling onto its trunks against 1.3, and two stripped copies of the DEF failing it (run 023) |
 | `make b4-src`, `b4-synth`, `b4-floorplan`, `b4-place`, `b4-cts`, `b4-route`, `b4-eco`, `b4-final`, `b4-gds`, `b4-picture` | the 4-bank derivative: its patched sources, synthesis, layout stages and picture (flow/flexen_dba_b4/) |
 | `make b4-bench`, `b4-bench-full`, `b4-random-start`, `b4-sensor-resets`, `b4-reset-sim`, `b4-gate-bench`, `b4-gate-bench-synth`, `b4-equiv`, `b4-route-equiv` | the derivative's bench at four banks, with coverage and mutants, random starts, the directed S8 runs on RTL and netlists, the four-state reset run and the proofs of its reference and routed netlists |
-| `make b4-early`, `b4-check-floorplan`, `b4-check-route`, `b4-checks`, `b4-signoff` | the derivative's early sign-off, floorplan and routed checks, its own checks and its sign-off |
+| `make b4-early`, `b4-check-floorplan`, `b4-check-route`, `b4-checks`, `b4-signoff` | the derivative's early sign-off, floorplan and routed checks (each after its failure on wrong inputs), its own checks and its sign-off |
+| `make b4-check-floorplan-bad`, `b4-check-floorplan-bad-layout`, `b4-check-route-bad` | the floorplan check failing on settings with a 5 um ring or an empty outline, and on a floorplan and placement made from each, and the routed check failing on a marker that signoff/pending does not list, on a listed marker missing and on a row without its count, layer and type |
 | `make grade-checks`, `grade-signoff`, `grade-stage-power`, `grade-picture` | the grade's own checks with their bad inputs, its sign-off, the SLVT share and leakage by stage, and its picture |
 | `make signoff` | the five releases and the derivative from a clean checkout to GDS (the releases' hand-off views too), `make check-release-1.0`, `-1.1`, `-1.2` and `-1.3`, `signoff run` for each, and the project's own checks on each |
 | `make check-release-1.4` | the grade's rebuilt GDS and netlist against the SHA-256 of its release run |
