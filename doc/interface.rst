@@ -14,8 +14,10 @@ Every amount of upstream bandwidth (backlog, estimate, grant, rate, overhead, St
 (48,600 after reset, which is 4-byte words at 12.44 Gb/s). The block only ever compares and adds units,
 so the MAC chooses what a unit is.
 
-An Alloc-ID is known inside the block by its *index*, 0 to 1,023. The index is the Alloc-ID less
-``ALLOC_BASE``, modulo 2^14. Alloc-IDs of one ONU must occupy consecutive indices.
+An Alloc-ID is known inside the block by its *index*, 0 to 1,023. The index is the Alloc-ID less the
+core's base, modulo 2^14. The core's base is its copy of ``ALLOC_BASE`` (see Registers), and a report
+accepted in the cycle in which it changes is indexed under the old base or the new one. Alloc-IDs of one ONU
+must occupy consecutive indices.
 
 Ports
 -----
@@ -135,8 +137,9 @@ units, so a report is corrected correctly as long as its map is one of the last 
 ``rpt_ready`` is high except in these cases:
 
 - while the core is in reset, and until the initialization sweep after it has ended (see Resets);
-- for exactly one cycle after four consecutive accepted reports whose indices fall in one bank
-  (index modulo ``NUM_BANKS``), so that a flood of reports cannot starve that bank's scheduling work. The
+- for exactly one cycle after two consecutive accepted reports whose indices fall in one bank
+  (index modulo ``NUM_BANKS``), so that a flood of reports leaves that bank every third cycle for its
+  scheduling work. The
   count restarts after the low cycle and whenever an accepted report falls in another bank; cycles without
   an accepted report do not break a run.
 
@@ -164,8 +167,9 @@ and uses that copy until the frame's map is built. Then it runs:
    and records the snapshot of *K* for this map number.
 
 The map is then streamed. For a 512-structure map, there are at most 8,000 ``clk`` edges from the one that
-samples ``frame_sync`` to the one that accepts the map's last structure, as long as reports keep to one per
-cycle, no Alloc-ID is reported twice within four cycles, and ``map_ready`` stays high. DBRu reports come one
+samples ``frame_sync`` to the one that accepts the map's last structure, for every register setting, as
+long as reports keep to one per cycle, no Alloc-ID is reported twice within four cycles, and ``map_ready``
+stays high. DBRu reports come one
 for each burst, so the second condition holds for any MAC. Reports that break it are still corrected
 exactly, but they can hold up the scheduling work of their bank while they last.
 
@@ -284,7 +288,7 @@ The final pass gives each Alloc-ID with a non-zero frame grant one structure, in
      - Value
    * - 63:50
      - Alloc-ID
-     - index plus ``ALLOC_BASE``, modulo 2^14
+     - index plus the core's base, modulo 2^14
    * - 49
      - DBRu
      - inverse of the profile's ``nsr`` bit from release 1.1, 1 in release 1.0
@@ -421,7 +425,9 @@ its initialization sweep. ``STATUS`` is always readable, and a write to it is a 
      - ``ALLOC_BASE``
      - RW
      - 1,024
-     - [13:0] Alloc-ID of index 0
+     - [13:0] Alloc-ID of index 0. The core keeps a copy, the core's base, which takes every value written
+       here and, in a core reset, the register's value. After an AXI reset alone the register reads 1,024
+       and the core keeps its base until the register is next written.
    * - 0x020
      - ``FRAME_COUNT``
      - RO
@@ -447,7 +453,8 @@ its initialization sweep. ``STATUS`` is always readable, and a write to it is a 
      - RO
      - 0
      - ``clk`` edges from the one that samples the last started frame's ``frame_sync`` to the one that
-       accepts its map's last structure, 0 for an empty map (core)
+       accepts its map's last structure, 0 for an empty map, written when that map ends and kept until
+       then (core)
    * - 0x034
      - ``MAP_STRUCTURES``
      - RO
@@ -574,7 +581,7 @@ clock edge after the pin falls.
      - 16 ``axi_clk`` cycles (29 ns)
      - AXI registers to their reset values (so ``ENABLE`` falls and ``SENSOR_CTRL`` clears), an AXI
        transfer in progress (no response is given for it)
-     - everything in the core, a frame in progress runs to its end
+     - everything in the core (its base included), a frame in progress runs to its end
    * - ``sensor_rst_n``
      - 4 ``sensor_clk`` cycles (80 ns)
      - sensor interface registers; the sensor's ``enable`` is low until the synchronized ``ENABLE`` returns
