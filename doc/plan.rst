@@ -52,7 +52,7 @@ Units
      - Job
    * - ``rpt_ingress``
      - ``clk``
-     - report input registers at the south pins, index and bank, the four-report rule on ``rpt_ready``
+     - report input registers at the south pins, index and bank, the two-report rule on ``rpt_ready``
    * - ``bank_xbar``
      - ``clk``
      - transport registers between the centre and each bank, and the core side of the AXI indirect access
@@ -201,8 +201,23 @@ memory. Every request for an Alloc-ID without a structure holds its own ``MAX_OV
 zero grant for one Alloc-ID of an ONU never releases overhead that another Alloc-ID of that ONU still needs.
 
 Results return in a different order from the banks, so decisions go into an order FIFO and retire in
-order. Survivors of a round at levels 2 and 3 are written to the list of level 0 or 1, whose work is done by
-then, and the next round reads them back. So every list macro is only read or only written in a round.
+order. Survivors of a pass at levels 2 and 3 are written to the list of level 0 or 1, whose work is done by
+then, and the next pass reads them back. So every list macro is only read or only written in a pass.
+
+A pass at levels 2 and 3 stands for a block of rounds. Before each pass the sequencer takes the sum of the
+listed Alloc-IDs' ``(w + 1) * QUANTUM``, the free capacity, and the overhead terms and structures of the
+Alloc-IDs that may still take their first structure, and picks the most rounds whose whole requests fit:
+up to round 8 while the quantum doubles, and 1, 2, 4 or 8 rounds once it stays. Inside such a block no
+request can be cut and the frame cannot end, so every Alloc-ID gets the sum of its requests over the block
+or its room, whichever is less, exactly as round by round, and it survives the block only if it would have
+survived its last round. One grant update with the block's request then stands for the block. When even two
+rounds do not fit, the pass is a single round and decides as before. The retire side finds the round in
+which each Alloc-ID left, by comparing its grant with the block's running requests, so that the level's
+resume point is the index after the last Alloc-ID of the last round, as in the sequential order.
+
+At the first pass of level 2 or 3 the sweep's counts give the demand. Alloc-IDs listed at level 0 have their
+structure once level 0 has ended, unless their grant there was 0, so only the others and those zero grants
+are counted as still opening. Later passes take the survivors' sum and count none as opening.
 
 A level's first round starts at its resume point. When capacity or the structure count ends the
 scheduling at an Alloc-ID, that Alloc-ID is first next frame. If the level starts just past it instead, two
@@ -215,23 +230,25 @@ against capacity, structures and the contract's maximum like any other.
 Frame cycle budget
 ------------------
 
-The last structure of a full map must be accepted within 8,000 cycles of ``frame_sync`` while reports arrive
-every cycle. At level 0 and 1 the scheduler decides one request a cycle. Reports cost it no decisions,
-because every bank has its own request queue and the banks are idle most cycles.
+A frame must be over, its map streamed, within 8,000 cycles of ``frame_sync`` while reports arrive every
+cycle, for every register setting, so that pulses 9,000 cycles apart are never ignored. At level 0 and 1 the
+scheduler decides one request a cycle. Reports cost it no decisions, because every bank has its own request
+queue and the banks are idle most cycles.
 
-Levels 2 and 3 run rounds. Every grant update there either grants its whole request and keeps the Alloc-ID,
-or removes the Alloc-ID from the level, or ends the frame. Whole requests grant at least ``QUANTUM`` units,
-and all grants together fit in the frame's capacity *C*, so there are at most ``C / QUANTUM`` of them over
-both levels. Removals are at most one for each listed Alloc-ID and level. The quantum doubles every round
-up to round 8 and then stays, so a level has at most 11 rounds, each with a turnaround of about 16 cycles.
-This gives the quantum rule:
+Levels 2 and 3 run passes (section Scheduling). A pass costs one cycle for each of its Alloc-IDs and a
+turnaround of about 28 cycles, from the last decision through the bank, the retire stages, the list flush
+and the block sizing to the next pass's first decision. An Alloc-ID leaves a level once, so leaving
+updates are at most 1,024 at each level. Every other update is a survivor, which got its whole block, so at
+least ``QUANTUM`` units in the block's last round. A steady pass of 8 rounds gives each survivor at least
+1,024 x ``QUANTUM`` units, so a frame has at most 64 of them with survivors. The slowest case of one
+Alloc-ID is then ``QUANTUM`` 0 with the whole 65,535-unit frame at levels 2 and 3: 2 doubling passes and 66
+steady ones, about 1,840 cycles at the two levels and 3,156 for the frame at 8 banks. The work no longer grows as
+``FRAME_LEN`` / ``QUANTUM``, as round by round it did (13,900 cycles for that case). A pass that the free
+capacity cuts short has requests worth more than that capacity, so the frame is near its end or its
+survivors have fallen well below its list. This is argued, not proved for every setting: the bound rests on
+the directed and random runs below.
 
-    updates at levels 2 and 3  <=  C / QUANTUM + 2 x 1,024 + 22 x 16
-
-With *C* = 48,600 units and ``QUANTUM`` = 128 this is 380 + 2,048 + 352 = 2,780 cycles. ``QUANTUM`` must
-be at least C / 600 for the budget below.
-
-.. list-table:: Worst case, reports every cycle on rotating banks, cycles
+.. list-table:: Phases, reports every cycle on rotating banks, cycles
    :header-rows: 1
 
    * - Phase
@@ -240,30 +257,59 @@ be at least C / 600 for the budget below.
    * - sweep, four Alloc-IDs a cycle at most
      - 256 + 20
      - 512 + 20
-   * - level 0
-     - 1,024 + 20
-     - 1,024 + 20
-   * - level 1
-     - 1,024 + 20
-     - 1,024 + 20
+   * - level 0, level 1
+     - listed + 28 each
+     - listed + 28 each
    * - levels 2 and 3
-     - 2,780
-     - 2,780
+     - updates + 28 for each pass
+     - updates + 28 for each pass
    * - final pass
      - 1,024 + 20
      - 1,024 + 20
    * - streaming 512 structures
      - 512 + 10
      - 512 + 10
-   * - total
-     - 6,730
-     - 6,990
 
 At 4 banks the sweep is limited by the four request credits that each bank has and by the reports, which
-take a quarter of each bank's cycles. When one bank is flooded, it has one cycle in five for other work.
-At 8 banks it holds an eighth of the Alloc-IDs, which it serves in 640 cycles per pass, so the sweep grows
-by about 400 cycles and the other phases do not. At 4 banks it holds a quarter, 1,280 cycles per pass, and
-a full map would take about 8,900 cycles. The four-report rule is therefore sized for 8 banks.
+take a quarter of each bank's cycles. When one bank is flooded, it has one cycle in three for other work
+(the two-report rule), so every pass over that bank's Alloc-IDs takes three cycles for each of them. At 8
+banks it holds an eighth of the Alloc-IDs, 384 cycles per pass, and at 4 banks a quarter, 768 cycles per
+pass, against 640 and 1,280 with the four-report rule of earlier releases.
+
+.. list-table:: Worst maps of the bench, cycles from ``frame_sync`` (run 029)
+   :header-rows: 1
+
+   * - Run
+     - Set-up
+     - 8 banks
+     - 4 banks
+   * - ``workload``
+     - 512 Alloc-IDs, ``QUANTUM`` 128, reports on rotating banks
+     - 3,029
+     - 3,422
+   * - ``flood``
+     - every Alloc-ID of the flooded bank listed in every level
+     - 3,913
+     - 5,712
+   * - ``quantum_floor``
+     - one Alloc-ID, ``QUANTUM`` 0 and 1, ``FRAME_LEN`` 65,535
+     - 3,156
+     - 3,410
+   * - ``quantum_load``
+     - 512 Alloc-IDs in pairs, ``QUANTUM`` 1, one bank flooded
+     - 4,703
+     - 6,493
+   * - ``flood_worst``
+     - the sequential order's most updates with one bank flooded, ``QUANTUM`` 16 and 73
+     - 4,802
+     - 6,571
+   * - ``quantum_random``
+     - five random set-ups of small quanta in four kinds
+     - 3,787
+     - 5,125
+
+A search over 240 further random set-ups of the same four kinds, outside the bench, gave at most 4,001
+cycles at 8 banks and 5,435 at 4 banks, every map equal to the model's (run 029).
 
 Map builder
 -----------
@@ -726,13 +772,12 @@ Synthesis at 909 ps with the block's settings (LVT and RVT, registers kept as wr
 Throughput at four banks
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The four-report rule stays. With half as many banks the same-bank rule bites twice as often, and the
-budget's worst case, in which the flooded bank serves all of its 256 Alloc-IDs in every level, comes to
-about 8,900 cycles (section Frame cycle budget). The bench's ``flood`` run, which lists 128 of the
-flooded bank's Alloc-IDs at level 0 and 124 at levels 1 and 2, completes its map in 5,901 cycles at four
-banks against 3,993 at eight, and the workload in 3,419 against 3,028, with no report stall (run 025).
-So the map target holds for the bench's cases, while the budget's worst case is not run. The
-initialization sweep clears 512 history rows, so ``rpt_ready`` rises 519 edges after the reset's
+With half as many banks a flooded bank holds 256 Alloc-IDs, and with the four-report rule of 1.3 a map
+with all of them listed in every level took up to 9,349 cycles. Two consecutive reports to one bank now
+lower ``rpt_ready`` for a cycle, so the flooded bank has one cycle in three, and blocks of rounds keep the
+passes at levels 2 and 3 few. The bench's ``flood`` run lists every Alloc-ID of the flooded bank in every
+level and completes its map in 5,712 cycles at four banks against 3,913 at eight, and the workload in
+3,422 against 3,029, with no report stall (run 029). The initialization sweep clears 512 history rows, so ``rpt_ready`` rises 519 edges after the reset's
 release, and the level-0 grant of Alloc-ID 16 enters its bank 536 edges after ``frame_sync`` (284 at eight
 banks).
 
