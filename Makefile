@@ -67,6 +67,7 @@ include flow/flexen_dba_1g2/clock_rule.mk
 include flow/flexen_dba_b4/b4.mk
 include flow/flexen_dba_b4/bench.mk
 include flow/flexen_dba_1g1/1g1.mk
+include eco/corrections/corrections.mk
 
 # The layout names the synthesized netlist by its absolute path
 $(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST)
@@ -83,7 +84,8 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 # its flow through detailed routing, the early sign-off of the placed design, the floorplan and scan
 # check on the placed design, router cleanliness and the proof of the routed netlist. The 1.1 GHz block
 # and the derivative add coverage and mutants, and the grade adds sign-off's frozen table and goals
-# against the block's final database. `make -j3 ci` runs the three levels side by side.
+# against the block's final database. The corrected bench must also fail on the 1.3 RTL in every run added
+# for a mended bug. `make -j3 ci` runs the three levels side by side.
 .PHONY: ci ci-1g1 ci-1g1-layout ci-grade ci-grade-layout ci-grade-frozen ci-b4 ci-b4-layout
 ci: ci-1g1 ci-1g1-layout ci-grade ci-grade-layout ci-grade-frozen ci-b4 ci-b4-layout
 
@@ -92,6 +94,7 @@ CI_1G1_SEEDS ?= 1 2 3 4 5
 
 ci-1g1: 1g1-src
 	$(MAKE) 1g1-bench-full
+	$(MAKE) corrections-bench-1.3
 	$(MAKE) 1g1-random-start LEVEL_1G1_SEEDS="$(CI_1G1_SEEDS)"
 	$(MAKE) 1g1-equiv
 

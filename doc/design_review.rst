@@ -482,3 +482,79 @@ Findings on release 1.1
        the spare stage, fixed before the release run (runs/012-spare-islands.rst). With seeds picked by
        their draw, 65 seeds and the release run checked 430 of the 450 windows (95.6%), all passing.
      - ``make drc-review`` (runs/014-drc-review.rst)
+
+Findings on release 1.3
+-----------------------
+
+Verification of release 1.3 and of the derivative against the specification found five design faults and
+three checks of the flow weaker than the requirements. The RTL mends are one patch on the 1.3 sources
+(eco/corrections/spec.patch), and every level that carries the RTL was laid out anew. Blocks of rounds
+change the scheduler's architecture, so the cases below were worked through the changed plan (doc/plan.rst,
+sections Scheduling and Frame cycle budget) as for the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - One Alloc-ID with N 4,095 and M 65,535, ``QUANTUM`` 0, ``FRAME_LEN`` 65,535: 38 rounds at level 2
+       and 487 at level 3, each with a pipeline drain, so its map took 13,932 cycles and a ``frame_sync``
+       9,000 cycles later was ignored. With 512 Alloc-IDs at ``QUANTUM`` 1 and one bank flooded, 11,300
+       cycles at 8 banks and 21,069 at 4.
+     - high
+     - Blocks of rounds at levels 2 and 3, each sized so that the free capacity holds its whole requests,
+       with the same outcome as round by round; the retire side finds each Alloc-ID's last round for the
+       resume point.
+     - ``quantum_floor``, ``quantum_load``, ``quantum_random`` at 8 and 4 banks, each failing on the 1.3
+       RTL (``make corrections-bench-1.3``); 240 further random set-ups, every map equal to the model's
+       (run 029)
+   * - C2
+     - At 4 banks a flooded bank holds 256 Alloc-IDs and had one cycle in five for the scheduler: a full
+       map with all of them listed took up to 9,349 cycles. The ``flood`` run listed only 128.
+     - high
+     - ``rpt_ready`` falls after two consecutive reports to one bank, leaving that bank one cycle in three.
+       The ``flood`` run lists every Alloc-ID of the flooded bank in every level.
+     - ``flood`` and ``flood_worst``, failing at 4 banks on the 1.3 RTL; no report stall in ``workload``
+       (run 029)
+   * - C3
+     - A report accepted in the cycle in which the base changes took its bank from one base and its row from
+       the other, and wrote a third Alloc-ID's estimate.
+     - high
+     - The base is registered with the report, so bank and row come from one value.
+     - ``alloc_base`` (writes and AXI resets that move the bank bits)
+   * - C4
+     - An AXI reset alone returned ``ALLOC_BASE`` to 1,024, and the core read it live, so the frame in
+       progress streamed other Alloc-IDs.
+     - high
+     - The core keeps its own base, which takes every write and, in a core reset, the register's value.
+     - ``alloc_base`` (AXI resets during a frame)
+   * - C5
+     - ``MAP_CYCLES`` took an earlier map's figure when that map streamed after a later frame had built an
+       empty map.
+     - medium
+     - A map's last structure writes ``MAP_CYCLES`` only when no later frame has started.
+     - ``map_cycles``
+   * - C6
+     - The AXI handshake assertions were disabled by the synchronously asserted reset alone, so an AXI reset
+       between two edges of a handshake failed them.
+     - medium
+     - They are also off while the reset pin is low.
+     - ``reset_handshakes`` (every phase of a transfer)
+   * - C7
+     - The derivative's outline was recomputed from each synthesis, and the floorplan check took its
+       figures from the settings that it checks.
+     - medium
+     - The outline is fixed in the settings, and the check states the specification's outline,
+       utilization, sensor corner, ring, pin layers and chains itself.
+     - ``make b4-check-floorplan-bad`` and ``b4-check-floorplan-bad-layout``
+   * - C8
+     - A pending router row waived any number and kind of markers.
+     - medium
+     - A row states each kind of marker as count, layer and type, and the route check holds the report to
+       exactly those.
+     - ``make b4-check-route-bad``
