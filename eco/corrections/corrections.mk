@@ -1,13 +1,13 @@
 # Corrections of 1.3: the corrected bench on the 1.3 RTL, where every run added for a mended bug must fail
 # for that bug, at 8 and at 4 banks. flood and flood_worst fail at 4 banks only, since the four-report rule
-# holds 8 banks within the bound.
+# holds 8 banks within the bound. quantum_random checks the blocks of rounds against the model, and its
+# set-ups stay within the bound on the 1.3 RTL, so it is not among them.
 
 CORRECTIONS_DIR = eco/corrections
 CORRECTIONS_BEFORE = build/corrections_1.3
 CORRECTIONS_IGNORED = 'started no frame|ignored'
 CORRECTIONS_FAILS = quantum_floor=$(CORRECTIONS_IGNORED) quantum_load=$(CORRECTIONS_IGNORED) \
-    quantum_random=$(CORRECTIONS_IGNORED) alloc_base='holds estimate' map_cycles='MAP_CYCLES' \
-    reset_handshakes='Assertion failed'
+    alloc_base='holds estimate' map_cycles='MAP_CYCLES' reset_handshakes='Assertion failed'
 CORRECTIONS_FAILS_4 = flood='took [0-9]+ cycles, limit' flood_worst='took [0-9]+ cycles, limit'
 
 .PHONY: corrections-bench-1.3

@@ -204,13 +204,16 @@ grade-checks: grade-views
 	FLOW_CHECK_SPARE_LIST=$(abspath $(GRADE_LIST)) $(GRADE_MAKE) check-floorplan FLOW_CHECK_STAGE=final
 	$(MAKE) grade-check-spares grade-check-spares-bad
 
+# A run whose figures move from runs/signoff.csv is recorded with SIGNOFF_RECORD=--record
+SIGNOFF_RECORD ?=
+
 # Sign-off of the grade: four-state reset on the final netlist, the directed S8 runs on it and on the
 # reference synthesis, the sign-off run, the own checks
 grade-signoff: grade-views grade-synth
 	$(MAKE) grade-reset-sim GRADE_RESET_NETLIST=$(abspath $(GRADE_FINAL).v)
 	$(MAKE) grade-gate-bench GRADE_GATE_NETLIST=$(abspath $(GRADE_FINAL).v)
 	$(MAKE) grade-gate-bench-synth
-	signoff run $(GRADE_SIGNOFF_CONFIG)
+	signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_RECORD)
 	$(MAKE) grade-checks
 
 else

@@ -152,7 +152,7 @@ b4-signoff: b4-gds
 	$(MAKE) b4-reset-sim B4_RESET_NETLIST=$(abspath $(B4_FINAL).v)
 	$(MAKE) b4-gate-bench B4_GATE_NETLIST=$(abspath $(B4_FINAL).v)
 	$(MAKE) b4-gate-bench-synth
-	signoff run $(B4_SIGNOFF_CONFIG) --out $(B4_SIGNOFF_OUT)
+	signoff run $(B4_SIGNOFF_CONFIG) --out $(B4_SIGNOFF_OUT) $(SIGNOFF_RECORD)
 	$(MAKE) b4-checks
 
 else
