@@ -205,9 +205,9 @@ order. Survivors of a pass at levels 2 and 3 are written to the list of level 0 
 then, and the next pass reads them back. So every list macro is only read or only written in a pass.
 
 A pass at levels 2 and 3 stands for a block of rounds. Before each pass the sequencer takes the sum of the
-listed Alloc-IDs' ``(w + 1) * QUANTUM``, the free capacity, and the overhead terms and structures of the
-Alloc-IDs that may still take their first structure, and picks the most rounds whose whole requests fit:
-up to round 8 while the quantum doubles, and 1, 2, 4 or 8 rounds once it stays. Inside such a block no
+listed Alloc-IDs' ``(w + 1) * QUANTUM`` and the free capacity, and grows the block one step a cycle while
+its whole requests fit: a round at a time up to round 8 while the quantum doubles, and to 2, 4 or 8 rounds
+once it stays. Inside such a block no
 request can be cut and the frame cannot end, so every Alloc-ID gets the sum of its requests over the block
 or its room, whichever is less, exactly as round by round, and it survives the block only if it would have
 survived its last round. One grant update with the block's request then stands for the block. When even two
@@ -216,8 +216,9 @@ which each Alloc-ID left, by comparing its grant with the block's running reques
 resume point is the index after the last Alloc-ID of the last round, as in the sequential order.
 
 At the first pass of level 2 or 3 the sweep's counts give the demand. Alloc-IDs listed at level 0 have their
-structure once level 0 has ended, unless their grant there was 0, so only the others and those zero grants
-are counted as still opening. Later passes take the survivors' sum and count none as opening.
+structure once level 0 has ended, unless their grant there was 0. When the list holds any other Alloc-ID,
+or level 0 gave a zero grant, the first pass may open a structure, with its overhead term and the structure
+limit, and is a single round. Later passes take the survivors' sum, and every survivor has its structure.
 
 A level's first round starts at its resume point. When capacity or the structure count ends the
 scheduling at an Alloc-ID, that Alloc-ID is first next frame. If the level starts just past it instead, two
@@ -236,13 +237,15 @@ scheduler decides one request a cycle. Reports cost it no decisions, because eve
 queue and the banks are idle most cycles.
 
 Levels 2 and 3 run passes (section Scheduling). A pass costs one cycle for each of its Alloc-IDs and a
-turnaround of about 28 cycles, from the last decision through the bank, the retire stages, the list flush
-and the block sizing to the next pass's first decision. An Alloc-ID leaves a level once, so leaving
+turnaround of about 30 cycles, from the last decision through the bank, the retire stages, the list flush
+and the block sizing to the next pass's first decision, and 8 more at a level's first pass, which multiplies
+the listed weights by ``QUANTUM``. An Alloc-ID leaves a level once, so leaving
 updates are at most 1,024 at each level. Every other update is a survivor, which got its whole block, so at
 least ``QUANTUM`` units in the block's last round. A steady pass of 8 rounds gives each survivor at least
 1,024 x ``QUANTUM`` units, so a frame has at most 64 of them with survivors. The slowest case of one
-Alloc-ID is then ``QUANTUM`` 0 with the whole 65,535-unit frame at levels 2 and 3: 2 doubling passes and 66
-steady ones, about 1,840 cycles at the two levels and 3,156 for the frame at 8 banks. The work no longer grows as
+Alloc-ID is then ``QUANTUM`` 0 with the whole 65,535-unit frame at levels 2 and 3: at each level a single
+first round and a block to round 8, then 66 steady passes in all, about 2,050 cycles at the two levels and
+3,360 for the frame at 8 banks. The work no longer grows as
 ``FRAME_LEN`` / ``QUANTUM``, as round by round it did (13,900 cycles for that case). A pass that the free
 capacity cuts short has requests worth more than that capacity, so the frame is near its end or its
 survivors have fallen well below its list. This is argued, not proved for every setting: the bound rests on
@@ -258,11 +261,11 @@ the directed and random runs below.
      - 256 + 20
      - 512 + 20
    * - level 0, level 1
-     - listed + 28 each
-     - listed + 28 each
+     - listed + 30 each
+     - listed + 30 each
    * - levels 2 and 3
-     - updates + 28 for each pass
-     - updates + 28 for each pass
+     - updates + 30 for each pass
+     - updates + 30 for each pass
    * - final pass
      - 1,024 + 20
      - 1,024 + 20
@@ -285,30 +288,30 @@ pass, against 640 and 1,280 with the four-report rule of earlier releases.
      - 4 banks
    * - ``workload``
      - 512 Alloc-IDs, ``QUANTUM`` 128, reports on rotating banks
-     - 3,029
-     - 3,422
+     - 3,045
+     - 3,437
    * - ``flood``
      - every Alloc-ID of the flooded bank listed in every level
-     - 3,913
-     - 5,712
+     - 3,932
+     - 5,724
    * - ``quantum_floor``
      - one Alloc-ID, ``QUANTUM`` 0 and 1, ``FRAME_LEN`` 65,535
-     - 3,156
-     - 3,410
+     - 3,360
+     - 3,614
    * - ``quantum_load``
      - 512 Alloc-IDs in pairs, ``QUANTUM`` 1, one bank flooded
-     - 4,703
-     - 6,493
+     - 4,718
+     - 6,508
    * - ``flood_worst``
      - the sequential order's most updates with one bank flooded, ``QUANTUM`` 16 and 73
-     - 4,802
-     - 6,571
+     - 4,818
+     - 6,583
    * - ``quantum_random``
      - five random set-ups of small quanta in four kinds
-     - 3,787
+     - 3,797
      - 5,125
 
-A search over 240 further random set-ups of the same four kinds, outside the bench, gave at most 4,001
+A search over 240 further random set-ups of the same four kinds, outside the bench, gave at most 4,004
 cycles at 8 banks and 5,435 at 4 banks, every map equal to the model's (run 029).
 
 Map builder
@@ -776,8 +779,8 @@ With half as many banks a flooded bank holds 256 Alloc-IDs, and with the four-re
 with all of them listed in every level took up to 9,349 cycles. Two consecutive reports to one bank now
 lower ``rpt_ready`` for a cycle, so the flooded bank has one cycle in three, and blocks of rounds keep the
 passes at levels 2 and 3 few. The bench's ``flood`` run lists every Alloc-ID of the flooded bank in every
-level and completes its map in 5,712 cycles at four banks against 3,913 at eight, and the workload in
-3,422 against 3,029, with no report stall (run 029). The initialization sweep clears 512 history rows, so ``rpt_ready`` rises 519 edges after the reset's
+level and completes its map in 5,724 cycles at four banks against 3,932 at eight, and the workload in
+3,437 against 3,045, with no report stall (run 029). The initialization sweep clears 512 history rows, so ``rpt_ready`` rises 519 edges after the reset's
 release, and the level-0 grant of Alloc-ID 16 enters its bank 536 edges after ``frame_sync`` (284 at eight
 banks).
 
