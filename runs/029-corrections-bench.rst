@@ -40,23 +40,23 @@ model set back to the four-report rule of 1.3, so that each run fails for its ow
    * - ``quantum_floor``
      - one Alloc-ID, N 4,095, M 65,535, ``QUANTUM`` 0 and 1, pulses 9,000 cycles apart
      - fails: pulse 1 ignored, map 13,920 / 14,174 cycles
-     - passes: 3,156 / 3,410
+     - passes: 3,360 / 3,614
    * - ``quantum_load``
      - 512 Alloc-IDs in pairs, ``QUANTUM`` 1, bank 1 flooded from ``frame_sync``
      - fails: pulses ignored, 11,481 / 21,224
-     - passes: 4,703 / 6,493
+     - passes: 4,718 / 6,508
    * - ``flood_worst``
      - bank 1 flooded with all its Alloc-IDs listed, ``QUANTUM`` 73, and two seeds of the most updates
      - passes at 8 (6,033); fails at 4 (10,603)
-     - passes: 4,802 / 6,571
+     - passes: 4,818 / 6,583
    * - ``flood``
      - now every Alloc-ID of the flooded bank in every level
      - passes at 8 (4,969); fails at 4 (8,720)
-     - passes: 3,913 / 5,712
+     - passes: 3,932 / 5,724
    * - ``quantum_random``
      - five random set-ups of small quanta, maps against the model
      - passes (within the bound)
-     - passes: 3,787 / 5,125
+     - passes: 3,797 / 5,125
    * - ``alloc_base``
      - base steps by writes and AXI resets during reports and frames
      - fails: a third row written
@@ -71,7 +71,7 @@ model set back to the four-report rule of 1.3, so that each run fails for its ow
      - passes
 
 The earlier runs pass at both bank counts on the corrected RTL, ``sensor_resets`` included, and the
-workload keeps 3,029 / 3,422 cycles with no report stall.
+workload takes 3,045 / 3,437 cycles with no report stall (3,028 / 3,419 on 1.3).
 
 A fault in the first version of the blocks
 ------------------------------------------
@@ -81,10 +81,43 @@ each bank count with every map compared to the model. Thirty failed, with grants
 set-ups with a few Alloc-IDs of large contracts. The sequencer's debug lines showed level 3 going from a
 steady block back to round 1: the round count after a steady block of 8 rounds (9 + 8) wrapped in its four
 bits. The sum is now taken in five bits, and the block demand widened by a bit for the overhead terms. After
-it, 240 set-ups at each bank count gave every map equal to the model's, the worst at 4,001 cycles (8 banks)
-and 5,435 (4 banks). ``quantum_floor`` had passed on the faulty blocks, since one Alloc-ID gets the same
+it, 240 set-ups at each bank count gave every map equal to the model's. ``quantum_floor`` had passed on the faulty blocks, since one Alloc-ID gets the same
 total either way, so ``quantum_random`` went into the bench: on the faulty version its first set-up fails
 with structure 0 at 14,787 units against the model's, and it passes on the fixed one.
+
+Area of the blocks
+------------------
+
+The first version sized the block from eight candidates side by side, with overhead terms for Alloc-IDs
+that might still open. Four-bank synthesis then gave 6,092.6 um2 of cells against 5,507.1 for 1.3, so the
+derivative's floorplan stood at 62.7% in its fixed outline, over the 62% of the floorplan check. Synthesis
+of variants, each with one part taken out, put about 60 um2 on the retire side's round compare, 54 on the
+overhead reserve, 38 on the multiply by ``QUANTUM`` and 44 on the sweep's sums. The block now grows one step
+a cycle, a first pass that may still open a structure is a single round (no reserve), the multiply takes
+one bit of ``QUANTUM`` a cycle, the survivors' sum adds the base quanta that the retire side forms anyway,
+and the pass sums saturate at 2^17. The mends of cases C3 to C6 take 8 um2.
+
+.. list-table:: Cells at four banks, synthesis at 909 ps
+   :header-rows: 1
+
+   * - RTL
+     - Cell area (um2)
+     - Utilization at the floorplan
+   * - 1.3
+     - 5,507.1
+     - 61.1%
+   * - corrections, first version
+     - 6,092.6
+     - 62.7%
+   * - corrections
+     - 5,829.9
+     - 61.97%
+
+An interim version that grew the block by doubling its round count let 8 rounds become 0 in four bits and
+granted more than the sequential order; ``quantum_random`` failed on it (set-up 1, structure 357 at 957
+units against the model's 573), and the count is now taken in five bits. After these changes every run
+passes at both bank counts, and the 240 random set-ups at each gave every map equal to the model's, the
+worst at 4,004 cycles (8 banks) and 5,435 (4 banks).
 
 Not run
 -------
