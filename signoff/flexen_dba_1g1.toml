@@ -90,3 +90,16 @@ workload = "test=workload"
 what = "unread_input"
 names = ["rpt_data[24]", "rpt_data[25]", "rpt_data[26]", "rpt_data[27]", "rpt_data[28]", "rpt_data[29]", "rpt_data[30]", "rpt_data[31]", "rpt_data[32]", "rpt_data[33]", "rpt_data[34]", "rpt_data[35]", "rpt_data[36]", "rpt_data[37]", "rpt_data[38]", "rpt_data[39]", "rpt_data[40]", "rpt_data[41]", "rpt_data[42]", "rpt_data[43]", "rpt_data[44]", "rpt_data[45]", "rpt_data[46]"]
 reason = "bits 46:24 of the report word are reserved and ignored, as doc/interface.rst states"
+
+# Hand-off views of the level, held to the ones that make 1g1-views writes from its final database
+[[rebuilt]]
+committed = "views/1g1/flexen_dba.lef"
+built = "build/flexen_dba_1g1/views/flexen_dba.lef"
+
+[[rebuilt]]
+committed = "views/1g1/flexen_dba_*.lib"
+built = "build/flexen_dba_1g1/views/flexen_dba_*.lib"
+
+[[rebuilt]]
+committed = "views/1g1/spare_cells.csv"
+built = "build/flexen_dba_1g1/views/spare_cells.csv"
