@@ -1,7 +1,8 @@
-# Corrections of 1.3: the corrected bench on the 1.3 RTL, where every run added for a mended bug must fail
-# for that bug, at 8 and at 4 banks. flood and flood_worst fail at 4 banks only, since the four-report rule
-# holds 8 banks within the bound. quantum_random checks the blocks of rounds against the model, and its
-# set-ups stay within the bound on the 1.3 RTL, so it is not among them.
+# Corrections of 1.3: the corrected bench on the 1.3 RTL, where every case added for a mended bug must fail
+# for that bug, at 8 and at 4 banks. Each case is a +test name of its own, and the bench's twelve runs take
+# them in (exact, full, resets and registers). flood and flood_worst fail at 4 banks only, since the
+# four-report rule holds 8 banks within the bound. quantum_random and block_resume check the blocks of
+# rounds against the model, and pass on the 1.3 RTL, so they are not among them.
 
 CORRECTIONS_DIR = eco/corrections
 CORRECTIONS_BEFORE = build/corrections_1.3
