@@ -770,7 +770,9 @@ Trial synthesis
 Synthesis at 909 ps with the block's settings (LVT and RVT, registers kept as written) gave 37,668 cells,
 9,322 of them registers, and 5,507.1 um2 of cells, with the layout estimate meeting the clock by 5 ps (run
 026). The 8-bank block of 1.3 takes 53,255 cells and 7,851.6 um2, so four banks save 29% of the cells and
-30% of their area. The macros keep 17,155 um2 with the sensor.
+30% of their area. The macros keep 17,155 um2 with the sensor. With the corrections of 1.3 (section Frame
+cycle budget) the derivative synthesizes to 40,081 cells and 5,830.1 um2, 61.97% in the fixed outline, and
+the 8-bank block to 8,158.3 um2, 60.8% (runs 029 and 032).
 
 Throughput at four banks
 ~~~~~~~~~~~~~~~~~~~~~~~~
