@@ -48,3 +48,30 @@ The layout
    * - ECO (clock trim on extracted wires, then repair)
      - +15.7 ps setup at SS, +9.9 ps hold at FF, no violation
      - 432 s
+
+Sign-off
+--------
+
+Whole sign-off with ``--record`` of the layout above, and the level's own checks (``make 1g1-checks``) and
+simulations::
+
+    figures: setup_slack_ns=0.014506 hold_slack_ns=0.009594 power_mw=230.11 ir_drop_pct=2.2986
+      synth_cells=55953 placed_cells=67000 clock_skew_ns=0.026147 clock_latency_ns=0.40069
+      lines_percent=99.27 branches_percent=98.66 mutants_percent=86.67 control_mutants_percent=90.0
+    SIGNOFF PASS flexen_dba_1g1: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    PASS slvt_share 0.1% SLVT (97 of 67000 cells; LVT 16.3%, RVT 83.6%), limit 32%
+    PASS clock_skew worst skew 17.65 ps over 3 clocks, slow corner, extracted (SS.spef) parasitics, limit 30 ps
+    PASS sensor_ir 0.44% worst at u_sensor of 0.63 V: VDD 2.33 mV (0.37%), VSS 2.76 mV (0.44%), limit 2.5%
+    PASS rail_ir VDD 2.2986% ..., limit 2.50%; VSS 1.9790% ..., limit 2.50%
+    PASS lef_pins 292 signal pins and the outline (291.6 BY 145.8) equal to views/sensor_ready/flexen_dba.lef
+    PASS scan_shift 16 chains, longest 942 flops, 16686 bits compared
+    PASS route_clean violations 0, setup 11.00 ps, hold 8.29 ps
+    CHECK PASSED: 21 items (floorplan check at the final stage)
+    PASS reset_x no unknown control output after reset
+    PASS sensor_resets, start values 0, 1 and 2, on the final and on the reference netlist
+
+The record check was not applicable, since this run wrote the level's first figures into runs/signoff.csv.
+Mutant survivors: 7, 22, 29 and 30 of the whole set (a high bit of ``REPORT_DROPPED_COUNT``, the code
+synchronizer's first stage, a result queue's reset into the block sizing, the sweep's group limit) and 100
+and 111 of the control set; none was shown by a run, and none was proved equivalent. The views in views/1g1/
+are those that ``make 1g1-views`` writes from this layout, which sign-off's rebuilt check holds them to.

@@ -15,6 +15,22 @@ flexen_dba,setup_slack_ns,0.020527
 flexen_dba,synth_cells,53228
 flexen_dba,timed_endpoints,58514
 flexen_dba,wire_length_um,574233
+flexen_dba_1g1,bench_flood_map_cycles,3932
+flexen_dba_1g1,bench_map_cycles,3046
+flexen_dba_1g1,bench_report_stall_cycles,0
+flexen_dba_1g1,cell_area_um2,10153
+flexen_dba_1g1,core_area_um2,41637.2
+flexen_dba_1g1,die_area_um2,42515.3
+flexen_dba_1g1,excepted_endpoints,76
+flexen_dba_1g1,exceptions,16
+flexen_dba_1g1,hold_slack_ns,0.009594
+flexen_dba_1g1,max_delays_ns,32.727
+flexen_dba_1g1,period_ns,0.909
+flexen_dba_1g1,power_mw,230.114
+flexen_dba_1g1,setup_slack_ns,0.014506
+flexen_dba_1g1,synth_cells,55953
+flexen_dba_1g1,timed_endpoints,59499
+flexen_dba_1g1,wire_length_um,590376
 flexen_dba_1g2,bench_flood_map_cycles,3993
 flexen_dba_1g2,bench_map_cycles,3028
 flexen_dba_1g2,bench_report_stall_cycles,0
