@@ -31,22 +31,22 @@ flexen_dba_1g1,setup_slack_ns,0.014506
 flexen_dba_1g1,synth_cells,55953
 flexen_dba_1g1,timed_endpoints,59499
 flexen_dba_1g1,wire_length_um,590376
-flexen_dba_1g2,bench_flood_map_cycles,3993
-flexen_dba_1g2,bench_map_cycles,3028
+flexen_dba_1g2,bench_flood_map_cycles,3932
+flexen_dba_1g2,bench_map_cycles,3046
 flexen_dba_1g2,bench_report_stall_cycles,0
-flexen_dba_1g2,cell_area_um2,9742.81
+flexen_dba_1g2,cell_area_um2,10153.7
 flexen_dba_1g2,core_area_um2,41637.2
 flexen_dba_1g2,die_area_um2,42515.3
 flexen_dba_1g2,excepted_endpoints,76
 flexen_dba_1g2,exceptions,16
-flexen_dba_1g2,hold_slack_ns,0.010283
+flexen_dba_1g2,hold_slack_ns,0.009965
 flexen_dba_1g2,max_delays_ns,32.499
 flexen_dba_1g2,period_ns,0.833
-flexen_dba_1g2,power_mw,249.99
-flexen_dba_1g2,setup_slack_ns,0.019226
-flexen_dba_1g2,synth_cells,53748
-flexen_dba_1g2,timed_endpoints,58527
-flexen_dba_1g2,wire_length_um,584948
+flexen_dba_1g2,power_mw,250.83
+flexen_dba_1g2,setup_slack_ns,0.02326
+flexen_dba_1g2,synth_cells,56380
+flexen_dba_1g2,timed_endpoints,59499
+flexen_dba_1g2,wire_length_um,592585
 flexen_dba_b4,bench_flood_map_cycles,5901
 flexen_dba_b4,bench_map_cycles,3419
 flexen_dba_b4,bench_report_stall_cycles,0
