@@ -28,3 +28,7 @@ run,date,state,stage_reached,wns_ps,tns_ps,worst_hold_ps,global_route_overflow,r
 027-b4-first-pass,2026-12-25,working checkout f8c6a67 and the tie merge patch (derivative),whole sign-off --record,22.9,0,10.9,0,0,46276,6959,65.4,2907,20.6,whole sign-off,SIGNOFF PASS (28 checks) after the ECO tie merge; the first pass had failed routing on 3 M5 end-of-line markers at a half-0 estimate file's write-mask ties (two attempts did not clear them); own checks pass; 227.1 mW; drop 1.79%/1.77%; sensor 0.37%; SLVT 0.1%; the route stage keeps 4 listed markers
 028-ci-alone-b4,2026-12-25,clean clone of 7d8d103 (with the derivative's CI steps),.ci/run alone with an empty HOME,,,,,,,,,,,CI,rc 0 in 2430 s with the DRC review suspended; the derivative adds 433 s to run 020; the frozen layout re-runs stay in CI
 021-drc-review-1.4,2026-12-25,release 1.4 GDS (bc816f1b...),drc only under further seeds,,,,,0,,,,,,drc review,349 of 450 windows (77.6%) over the release run and 25 seeds all passing; 101 unchecked (83 without cells); short of 95%
+029-corrections-bench,2026-12-26,corrections patch on the 1.3 sources (8 and 4 banks),bench only,,,,,,,,,,,bench,"new cases fail on the 1.3 RTL (5 at 8 banks, 7 at 4) and pass on the corrected RTL; worst map 4818 / 6583 cycles; 240 random set-ups per bank count equal to the model; first version of the blocks 6092.6 um2 at 4 banks (62.7%), final 5830.1 um2 (61.97%)"
+030-1g1-layout,2026-12-26,"corrected RTL (flexen_dba_1g1, the grade's flow at 909 ps)",whole sign-off --record,14.5,0,9.6,0,0,67000,10153.0,66.1,1613,26.1,whole sign-off,SIGNOFF PASS (29 checks); own checks pass; 230.1 mW; drop 2.30%/1.98%; sensor 0.44%; SLVT 0.1%; an earlier layout failed crossings (core base loaded from the reset)
+031-grade-1g2-layout,2026-12-26,corrected RTL (flexen_dba_1g2 at 833 ps),whole sign-off --record,23.3,0,10.0,0,0,66635,10153.7,66.1,1550,16.2,whole sign-off,"SIGNOFF PASS (30 checks); frozen against run 030 0 changes; 250.8 mW; drop 1.97%/1.78%; spare check misses by 0.08 um (one ECO hold buffer, listed)"
+032-b4-layout,2026-12-26,"corrected RTL (flexen_dba_b4, outline fixed in the settings)",whole sign-off --record,29.7,0,10.7,0,4,48446,7293.9,66.3,1549,19.8,whole sign-off,"SIGNOFF FAIL (27 passed; electrical: 2 hold-buffer outputs over the 0.32 ns slew limit, listed); own checks pass; 227.7 mW; drop 1.79%/1.77%; the route stage's 4 listed markers cleared by the ECO tie merge"

@@ -47,22 +47,22 @@ flexen_dba_1g2,setup_slack_ns,0.02326
 flexen_dba_1g2,synth_cells,56380
 flexen_dba_1g2,timed_endpoints,59499
 flexen_dba_1g2,wire_length_um,592585
-flexen_dba_b4,bench_flood_map_cycles,5901
-flexen_dba_b4,bench_map_cycles,3419
+flexen_dba_b4,bench_flood_map_cycles,5724
+flexen_dba_b4,bench_map_cycles,3437
 flexen_dba_b4,bench_report_stall_cycles,0
-flexen_dba_b4,cell_area_um2,6958.6
+flexen_dba_b4,cell_area_um2,7293.86
 flexen_dba_b4,core_area_um2,37093.5
 flexen_dba_b4,die_area_um2,37922.6
 flexen_dba_b4,excepted_endpoints,74
 flexen_dba_b4,exceptions,16
-flexen_dba_b4,hold_slack_ns,0.010862
+flexen_dba_b4,hold_slack_ns,0.010738
 flexen_dba_b4,max_delays_ns,32.727
 flexen_dba_b4,period_ns,0.909
-flexen_dba_b4,power_mw,227.125
-flexen_dba_b4,setup_slack_ns,0.02292
-flexen_dba_b4,synth_cells,37668
-flexen_dba_b4,timed_endpoints,42352
-flexen_dba_b4,wire_length_um,453486
+flexen_dba_b4,power_mw,227.72
+flexen_dba_b4,setup_slack_ns,0.029655
+flexen_dba_b4,synth_cells,40081
+flexen_dba_b4,timed_endpoints,43324
+flexen_dba_b4,wire_length_um,470405
 flexen_dba_nsr,bench_flood_map_cycles,3993
 flexen_dba_nsr,bench_map_cycles,3028
 flexen_dba_nsr,bench_report_stall_cycles,0
