@@ -32,3 +32,4 @@ run,date,state,stage_reached,wns_ps,tns_ps,worst_hold_ps,global_route_overflow,r
 030-1g1-layout,2026-12-26,"corrected RTL (flexen_dba_1g1, the grade's flow at 909 ps)",whole sign-off --record,14.5,0,9.6,0,0,67000,10153.0,66.1,1613,26.1,whole sign-off,SIGNOFF PASS (29 checks); own checks pass; 230.1 mW; drop 2.30%/1.98%; sensor 0.44%; SLVT 0.1%; an earlier layout failed crossings (core base loaded from the reset)
 031-grade-1g2-layout,2026-12-26,corrected RTL (flexen_dba_1g2 at 833 ps),whole sign-off --record,23.3,0,10.0,0,0,66635,10153.7,66.1,1550,16.2,whole sign-off,"SIGNOFF PASS (30 checks); frozen against run 030 0 changes; 250.8 mW; drop 1.97%/1.78%; spare check misses by 0.08 um (one ECO hold buffer, listed)"
 032-b4-layout,2026-12-26,"corrected RTL (flexen_dba_b4, outline fixed in the settings)",whole sign-off --record,29.7,0,10.7,0,4,48446,7293.9,66.3,1549,19.8,whole sign-off,"SIGNOFF FAIL (27 passed; electrical: 2 hold-buffer outputs over the 0.32 ns slew limit, listed); own checks pass; 227.7 mW; drop 1.79%/1.77%; the route stage's 4 listed markers cleared by the ECO tie merge"
+033-ci-corrections,2026-12-26,clean clone of 4d461a8 (three corrected levels),.ci/run beside the sign-offs with an empty HOME,,,,,,,,,,,CI,"rc 0 in 8883 s at low priority beside runs 030 to 032, not alone; earlier runs on e69bb2d and 127d20a failed the design check (19 bench runs) and the derivative's mutants, mended"
