@@ -25,7 +25,8 @@ floorplan_inputs += $(LEVEL_1G1_GRADE_SCRIPTS)/floorplan.tcl $(LEVEL_1G1_GRADE_S
 place_inputs += $(LEVEL_1G1_GRADE_SCRIPTS)/place.tcl
 cts_inputs += $(LEVEL_1G1_GRADE_SCRIPTS)/clock.tcl
 route_inputs += $(LEVEL_1G1_GRADE_SCRIPTS)/route.tcl
-eco_inputs += $(LEVEL_1G1_GRADE_SCRIPTS)/eco.tcl $(LEVEL_1G1_GRADE_SCRIPTS)/eco/10_clock_trim.tcl
+eco_inputs += $(LEVEL_1G1_GRADE_SCRIPTS)/eco.tcl $(LEVEL_1G1_GRADE_SCRIPTS)/eco/10_clock_trim.tcl \
+    $(LEVEL_1G1_GRADE_SCRIPTS)/eco/90_spare_reach.tcl
 
 else
 

@@ -168,6 +168,7 @@ route_inputs += $(B4_BLOCK_SCRIPTS)/config.tcl $(B4_GRADE_SCRIPTS)/timing_report
 # The tie merge reads the route stage's violation report
 $(FLOW_BUILD)/route/route_drc.rpt: $(FLOW_BUILD)/route/$(FLOW_BLOCK).odb ;
 eco_inputs += $(B4_BLOCK_SCRIPTS)/config.tcl $(B4_BLOCK_SCRIPTS)/eco.tcl $(B4_GRADE_SCRIPTS)/eco/10_clock_trim.tcl \
+    $(B4_GRADE_SCRIPTS)/eco/90_spare_reach.tcl \
     $(FLOW_BUILD)/route/route_drc.rpt
 final_inputs += $(B4_BLOCK_SCRIPTS)/config.tcl
 

@@ -20,5 +20,22 @@ puts [format "ECO tree trim clk: mean %.1f ps, %d cells changed, %d leaves delay
 
 repair_timing -setup -few_cells
 repair_timing -hold -hold_margin $hold_margin
+
+# Slew on the extracted wires
+# The route stage sizes its hold buffers on global routes, and a weak one (HB1xp67) can end over
+# the slew limit once its wire is routed, as two into estimate-file pins did in run 032. Design
+# rules are repaired here on the extracted parasitics, so that only the nets over a limit change.
+# The new nets of this stage are timed on estimates, which came out up to 10% below their routed
+# slew, hence the margin. A stronger driver is faster, so hold is repaired again if the repair
+# took any scene under the hold margin. An unconditional second hold repair is avoided because
+# it pads endpoints that already meet the margin.
+repair_design -slew_margin 10
+set hold_worst [tcl::mathfunc::min {*}[lmap scene {slow fast shift_slow shift_fast} {worst_slack -min -scene $scene}]]
+puts [format "ECO slew repair: worst hold slack %.2f ps" $hold_worst]
+if {$hold_worst < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+}
+report_check_types -max_slew -max_capacitance -violators
+
 puts "ECO clock trim added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 report_scenes
