@@ -12,7 +12,9 @@ EQUIV_VERSION := $(shell eqcheck --version 2>&1)
 
 # Slow-corner standard cells, the first of them setting the units
 SYNTH_VT ?= LVT RVT
-SYNTH_EFFORT ?= medium
+# The derivative's fixed outline holds its cells at 62% only with the longest search (run 034)
+SYNTH_EFFORT_flexen_dba_b4 = max
+SYNTH_EFFORT ?= $(or $(SYNTH_EFFORT_$(DESIGN)),medium)
 KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 slow_libs = $(foreach vt,$(1),\
     $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
