@@ -32,8 +32,9 @@ RTL_FILES = $(if $(wildcard $(RTL_LIST)),$(shell sed -e 's@//.*@@' -e 's/\#.*//'
 RTL_INCLUDES = $(if $(wildcard $(RTL_LIST)),$(foreach folder,$(shell sed -n 's/^[[:space:]]*+incdir+//p' $(RTL_LIST) | tr '+' ' '),$(wildcard $(folder)/*)))
 
 # Corrections to the 1.3 RTL and bench, applied after the 1.1 and 1.3 specification patches by every
-# level that is laid out anew
+# level that is laid out anew, and the mends of the map bound and report rate on top of them
 CORRECTIONS_PATCH = eco/corrections/spec.patch
+MAP_BOUND_PATCH = eco/map_bound/spec.patch
 
 # Constraints; the SDCs source signoff's port-budget procedures (sdc.tcl) from this file
 FUNC_SDC = constraints/$(DESIGN).func.sdc
@@ -68,6 +69,7 @@ include flow/flexen_dba_b4/b4.mk
 include flow/flexen_dba_b4/bench.mk
 include flow/flexen_dba_1g1/1g1.mk
 include eco/corrections/corrections.mk
+include eco/map_bound/map_bound.mk
 
 # The layout names the synthesized netlist by its absolute path
 $(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST)
@@ -95,6 +97,7 @@ CI_1G1_SEEDS ?= 1 2 3 4 5
 ci-1g1: 1g1-src
 	$(MAKE) 1g1-bench-full
 	$(MAKE) corrections-bench-1.3
+	$(MAKE) map-bound-bench-before
 	$(MAKE) 1g1-random-start LEVEL_1G1_SEEDS="$(CI_1G1_SEEDS)"
 	$(MAKE) 1g1-equiv
 

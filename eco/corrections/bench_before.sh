@@ -1,8 +1,6 @@
 #!/bin/sh
 # The corrected bench on older RTL: each named run must fail, and its log must show the named failure.
 #   bench_before.sh OUT_DIR TB_DIR RTL_LIST "EXTRA_FILES" RUN=PATTERN ...
-# The bench's same-bank run model is set back to the four-report rule of the older RTL, so that a run
-# fails for its own bug and not for that rule.
 set -u
 out=$1
 tb=$2
@@ -20,8 +18,6 @@ test -f "$rtl_list" || fail "no file list $rtl_list"
 rm -rf "$out"
 mkdir -p "$out/tb"
 cp "$tb"/dba_model_pkg.sv "$tb"/flexen_dba_tb.sv "$out/tb/"
-sed -i 's/    if (run_length == 2) begin/    if (run_length == 4) begin/' "$out/tb/flexen_dba_tb.sv"
-grep -q '    if (run_length == 4) begin' "$out/tb/flexen_dba_tb.sv" || fail "the bench's same-bank run model was not found"
 
 # Bench build
 cell_models=$(ls "$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) || fail "no cell models"

@@ -2,8 +2,8 @@
 #
 # The function of release 1.3 at clk 833 ps and axi_clk 1,666 ps, laid out anew in the outline and
 # with the pins and M9 supply pins of 1.3. The sources are a copy of the frozen ones with the 1.1 and
-# 1.3 specification patches, the corrections patch (and the grade's own RTL patch, where there is
-# one). A sub-make builds the grade in build/flexen_dba_1g2 with the block's synthesis and layout
+# 1.3 specification patches, the corrections patch, the map-bound patch (and the grade's own RTL
+# patch, where there is one). A sub-make builds the grade in build/flexen_dba_1g2 with the block's synthesis and layout
 # rules, the grade's constraints and the layout scripts in flow/flexen_dba_1g2. The 1.0 to 1.3 builds
 # are not touched. Another level laid out with this flow names itself in GRADE and sets the settings
 # below that differ (flow/flexen_dba_1g1/1g1.mk).
@@ -51,9 +51,9 @@ ifneq ($(BUILD),$(GRADE_BUILD))
 
 .PHONY: grade-src grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco grade-final grade-gds
 
-# Patched sources: the 1.1 patch, the 1.3 patch, the corrections and the grade's own, on a copy of the
+# Patched sources: the 1.1 and 1.3 patches, the corrections, the map-bound mends and the grade's own, on a copy of the
 # frozen sources
-GRADE_SRC_INPUTS = $(NSR_DIR)/spec.patch $(SENSOR_READY_DIR)/spec.patch $(CORRECTIONS_PATCH) $(GRADE_RTL_PATCH) \
+GRADE_SRC_INPUTS = $(NSR_DIR)/spec.patch $(SENSOR_READY_DIR)/spec.patch $(CORRECTIONS_PATCH) $(MAP_BOUND_PATCH) $(GRADE_RTL_PATCH) \
     design.json $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv) $(GRADE_DIR)/design_json.py
 
 grade-src: $(GRADE_SRC)/design.json
@@ -68,6 +68,7 @@ $(GRADE_SRC)/design.json: $(GRADE_SRC)/inputs.sha
 	patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $(NSR_DIR)/spec.patch
 	patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $(SENSOR_READY_DIR)/spec.patch
 	patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $(CORRECTIONS_PATCH)
+	patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $(MAP_BOUND_PATCH)
 	$(if $(GRADE_RTL_PATCH),patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $(GRADE_RTL_PATCH))
 	@if find $(GRADE_SRC) -name '*.rej' | grep -q .; then echo "a patch did not apply"; exit 1; fi
 	mv $(GRADE_SRC)/design.json $(GRADE_SRC)/design.1.3.json

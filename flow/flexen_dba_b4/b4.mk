@@ -1,8 +1,8 @@
 # Release 1.5: the 4-bank derivative of flexen_dba, flexen_dba_b4
 #
 # The function of release 1.3 at NUM_BANKS = 4, laid out anew in an outline of its own. The sources
-# are a copy of the frozen ones with the 1.1 and 1.3 specification patches, the corrections patch and
-# the derivative's own patches, and the top is rtl/flexen_dba_b4.sv, which sets the bank count. A
+# are a copy of the frozen ones with the 1.1 and 1.3 specification patches, the corrections patch, the
+# map-bound patch and the derivative's own patches, and the top is rtl/flexen_dba_b4.sv, which sets the bank count. A
 # sub-make builds the derivative in build/flexen_dba_b4 with the block's synthesis and layout rules,
 # the constraints of 1.3 and the layout scripts in flow/flexen_dba_b4. The 1.0 to 1.4 builds are not
 # touched.
@@ -40,9 +40,9 @@ ifneq ($(BUILD),$(B4_BUILD))
 
 .PHONY: b4-src b4-synth b4-floorplan b4-place b4-cts b4-route b4-eco b4-final b4-gds
 
-# Patched sources: the 1.1 patch, the 1.3 patch, the corrections and the derivative's own, on a copy of
+# Patched sources: the 1.1 and 1.3 patches, the corrections, the map-bound mends and the derivative's own, on a copy of
 # the frozen sources, with the derivative's top
-B4_SRC_INPUTS = $(NSR_DIR)/spec.patch $(SENSOR_READY_DIR)/spec.patch $(CORRECTIONS_PATCH) $(B4_RTL_PATCH) \
+B4_SRC_INPUTS = $(NSR_DIR)/spec.patch $(SENSOR_READY_DIR)/spec.patch $(CORRECTIONS_PATCH) $(MAP_BOUND_PATCH) $(B4_RTL_PATCH) \
     $(B4_BENCH_PATCH) design.json $(RTL_LIST) $(RTL_FILES) rtl/$(B4).sv $(wildcard tb/*.sv) $(B4_DIR)/design_json.py
 
 b4-src: $(B4_SRC)/design.json
@@ -57,6 +57,7 @@ $(B4_SRC)/design.json: $(B4_SRC)/inputs.sha
 	patch -p1 --no-backup-if-mismatch -d $(B4_SRC) < $(NSR_DIR)/spec.patch
 	patch -p1 --no-backup-if-mismatch -d $(B4_SRC) < $(SENSOR_READY_DIR)/spec.patch
 	patch -p1 --no-backup-if-mismatch -d $(B4_SRC) < $(CORRECTIONS_PATCH)
+	patch -p1 --no-backup-if-mismatch -d $(B4_SRC) < $(MAP_BOUND_PATCH)
 	$(if $(B4_RTL_PATCH),patch -p1 --no-backup-if-mismatch -d $(B4_SRC) < $(B4_RTL_PATCH))
 	$(if $(B4_BENCH_PATCH),patch -p1 --no-backup-if-mismatch -d $(B4_SRC) < $(B4_BENCH_PATCH))
 	@if find $(B4_SRC) -name '*.rej' | grep -q .; then echo "a patch did not apply"; exit 1; fi
