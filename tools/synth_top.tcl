@@ -29,4 +29,17 @@ proc link_design {args} {
     block_link_design $::env(SYNTH_TOP)
 }
 
+# The derivative's longest search folded the core reset synchronizer's scan bypass into the logic of
+# registers that read the reset, so the raw reset pin reached three of them in mission mode and failed
+# sign-off's crossings (run 037). The reset synchronizers are therefore kept in their own form.
+rename synthesize block_synthesize
+proc synthesize {args} {
+    foreach cell [get_cells -hierarchical *_reset] {
+        if {[get_property $cell ref_name] eq "module"} {
+            set_dont_touch $cell
+        }
+    }
+    block_synthesize {*}$args
+}
+
 source tools/synth.tcl
