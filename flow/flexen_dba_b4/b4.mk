@@ -179,7 +179,7 @@ endif
 # Each must fail with its stated message. The floorplan check reads copies of the settings with one
 # wrong value, first with the stage's database and then, in the layout cases, with a floorplan and
 # placement made from that copy. The routed check reads the route stage's report with one marker
-# more, one listed marker fewer, and signoff/pending with the derivative's row stripped of its terms.
+# more, a pending row that lists one marker more than the report holds, and a row without its terms.
 # The cheap cases run before each floorplan and routed check of the derivative.
 ifneq ($(BUILD),$(B4_BUILD))
 
@@ -217,18 +217,17 @@ endef
 b4-check-route-bad: b4-route
 	rm -rf $(B4_ROUTE_BAD)
 	mkdir -p $(B4_ROUTE_BAD)
+	printf '%s\n' 'b4_route_drc [1 M9 Short] a marker that the route stage never makes' > $(B4_ROUTE_BAD)/listed
+	printf '%s\n' 'b4_route_drc a row without its markers' > $(B4_ROUTE_BAD)/bare
 	{ cat $(B4_ROUTE_REPORT); printf '%s\n' 'violation type: Short' '	srcs: net:net4275 net:net4277' \
 	    '	bbox = (21.3600, 64.1710) - (21.4200, 64.2130) on Layer M2'; } > $(B4_ROUTE_BAD)/extra.rpt
-	$(call b4_route_bad,$(B4_ROUTE_BAD)/extra.rpt,signoff/pending,extra)
+	$(call b4_route_bad,$(B4_ROUTE_BAD)/extra.rpt,$(B4_ROUTE_BAD)/listed,extra)
 	test "$$(cat $(B4_ROUTE_BAD)/extra.status)" -eq 1
-	grep -q '^FAIL route_clean .*: 1 Short on M2 where b4_route_drc lists 0$$' $(B4_ROUTE_BAD)/extra.log
-	awk 'NR == FNR { if (/violation type:/) last = FNR; next } FNR < last' $(B4_ROUTE_REPORT) $(B4_ROUTE_REPORT) > $(B4_ROUTE_BAD)/fewer.rpt
-	$(call b4_route_bad,$(B4_ROUTE_BAD)/fewer.rpt,signoff/pending,fewer)
+	grep -q '^FAIL route_clean .*: 1 Short on M2 where b4_route_drc lists 0' $(B4_ROUTE_BAD)/extra.log
+	$(call b4_route_bad,$(B4_ROUTE_REPORT),$(B4_ROUTE_BAD)/listed,fewer)
 	test "$$(cat $(B4_ROUTE_BAD)/fewer.status)" -eq 1
-	grep -Eq '^FAIL route_clean .*: [0-9]+ [^:]+ on M[0-9] where b4_route_drc lists [1-9][0-9]*$$' $(B4_ROUTE_BAD)/fewer.log
-	sed -E 's/^(b4_route_drc +)(\[[^]]*\] *)+/\1/' signoff/pending > $(B4_ROUTE_BAD)/pending
-	! cmp -s signoff/pending $(B4_ROUTE_BAD)/pending
-	$(call b4_route_bad,$(B4_ROUTE_REPORT),$(B4_ROUTE_BAD)/pending,row)
+	grep -q '^FAIL route_clean .* 0 Short on M9 where b4_route_drc lists 1' $(B4_ROUTE_BAD)/fewer.log
+	$(call b4_route_bad,$(B4_ROUTE_REPORT),$(B4_ROUTE_BAD)/bare,row)
 	test "$$(cat $(B4_ROUTE_BAD)/row.status)" -eq 2
 	grep -q '^FAIL route_clean cannot run: the row b4_route_drc in ' $(B4_ROUTE_BAD)/row.log
 	@echo "b4-check-route-bad: the routed check fails on a marker that the row does not list, on one listed marker missing and on a row without its terms"
