@@ -645,7 +645,61 @@ diff -ruN a/tb/flexen_dba_tb.sv b/tb/flexen_dba_tb.sv
        low_cycle_due = 1'b1;
        run_length = 0;
      end
-@@ -1696,6 +1696,108 @@
+@@ -1325,6 +1325,53 @@
+     check_counters("flood");
+   endtask
+ 
++  // The flood again on bank 3, with the Alloc-IDs moved to indices 4m + 3 and 4m + 2, so that at four banks
++  // another bank's side lane carries it. The map follows the three frames of the first flood.
++  task automatic test_flood_mirror();
++    map_record observed;
++    longint cycles;
++    bit [63:0] words [$];
++    contract_t moved [ALLOC_IDS];
++    flooded_bank_contracts();
++    moved = model.contract;
++    clear_contracts();
++    for (int m = 0; m < ONUS; m++) begin
++      model.contract[4 * m + 3] = moved[4 * m];
++      model.contract[4 * m + 2] = moved[4 * m + 1];
++    end
++    program_all_contracts();
++    set_poll(0, 1);
++    report_use = REPORTS_APPLY;
++    report_source = SOURCE_QUEUE;
++    for (int i = 0; i < ALLOC_IDS; i++)
++      if (model.contract[i].maximum > 0)
++        words.push_back(model.report_word(i, 0, 60000));
++    send_reports(words);
++
++    report_use = REPORTS_COUNT;
++    backlog_low = 8000;
++    backlog_high = 60000;
++    flood_bank = 3;
++    start_ordered_flood();
++    map_ready_percent = 100;
++    wait_cycles(300);
++    pulse_frame();
++    frames_started++;
++    wait_map(3, MAP_CYCLE_LIMIT + 2000, observed);
++    stop_ordered_flood();
++    report_source = SOURCE_OFF;
++    if (observed != null) begin
++      check_map_shape("flood on bank 3", observed, MAP_LIMIT, int'(model.frame_len), 1'b1);
++      check_full_grants("flood on bank 3", observed);
++      cycles = observed.last_edge - frame_edge;
++      $display("flood on bank 3: %0d structures, %0d cycles", observed.words.size(), cycles);
++      if (cycles > MAP_CYCLE_LIMIT)
++        fail($sformatf("flood on bank 3: map took %0d cycles, limit %0d", cycles, MAP_CYCLE_LIMIT));
++    end
++    wait_idle(20000);
++    check_counters("flood on bank 3");
++  endtask
++
+   // Reports to one bank's Alloc-IDs in index order, kept a few words ahead in the report queue. In order,
+   // no Alloc-ID comes back within four cycles, as the map bound asks of the MAC.
+   bit ordered_flood;
+@@ -1696,6 +1743,108 @@
      check_counters("quantum_load");
    endtask
  
@@ -754,12 +808,34 @@ diff -ruN a/tb/flexen_dba_tb.sv b/tb/flexen_dba_tb.sv
    // Bank 1 flooded while every one of its Alloc-IDs is listed in every level. The first set-up keeps
    // QUANTUM above FRAME_LEN / 600. The other two seeds give the most grant updates of seeds 1 to 1,000 in
    // the sequential algorithm, drawing F and A of 1 to 8, N of 1 to 64, M up to 300, weights 0 to 3 and
-@@ -4358,13 +4460,15 @@
+@@ -3331,8 +3480,9 @@
+     quiet_reports_for_block();
+     exact_frame("resets: frame before the resets");
+ 
+-    for (int round = 0; round < 3; round++) begin
+-      // Core reset alone, while reports arrive, a map streams and a command is in flight
++    for (int round = 0; round < 4; round++) begin
++      // Core reset alone, while reports arrive, a map streams and a command is in flight. The last round
++      // resets the core inside the sweep, while the banks' results wait to retire.
+       traffic_on();
+       pulse_frame();
+       frames_started++;
+@@ -3340,6 +3490,9 @@
+         while (current_map == null || current_map.words.size() < 5)
+           @(core_cb);
+       end
++      else if (round == 3) begin
++        wait_cycles(rng.range(20, 200));
++      end
+       else begin
+         wait_cycles(rng.range(1, 2500));
+       end
+@@ -4358,13 +4511,15 @@
      // the bench's build from about seven minutes to under one.
      case (test_name)
        "workload": fork test_workload(); join
 -      "flood": fork test_flood(); join
-+      "flood": fork begin test_report_rate(); test_flood(); end join
++      "flood": fork begin test_report_rate(); test_flood(); test_flood_mirror(); end join
        "quantum_floor": fork test_quantum_floor(); join
        "quantum_load": fork test_quantum_load(); join
        "flood_worst": fork test_flood_worst(); join
