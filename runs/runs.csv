@@ -33,3 +33,7 @@ run,date,state,stage_reached,wns_ps,tns_ps,worst_hold_ps,global_route_overflow,r
 031-grade-1g2-layout,2026-12-26,corrected RTL (flexen_dba_1g2 at 833 ps),whole sign-off --record,23.3,0,10.0,0,0,66635,10153.7,66.1,1550,16.2,whole sign-off,"SIGNOFF PASS (30 checks); frozen against run 030 0 changes; 250.8 mW; drop 1.97%/1.78%; spare check misses by 0.08 um (one ECO hold buffer, listed)"
 032-b4-layout,2026-12-26,"corrected RTL (flexen_dba_b4, outline fixed in the settings)",whole sign-off --record,29.7,0,10.7,0,4,48446,7293.9,66.3,1549,19.8,whole sign-off,"SIGNOFF FAIL (27 passed; electrical: 2 hold-buffer outputs over the 0.32 ns slew limit, listed); own checks pass; 227.7 mW; drop 1.79%/1.77%; the route stage's 4 listed markers cleared by the ECO tie merge"
 033-ci-corrections,2026-12-26,clean clone of 4d461a8 (three corrected levels),.ci/run beside the sign-offs with an empty HOME,,,,,,,,,,,CI,"rc 0 in 8883 s at low priority beside runs 030 to 032, not alone; earlier runs on e69bb2d and 127d20a failed the design check (19 bench runs) and the derivative's mutants, mended"
+034-map-bound-bench,2026-12-26,corrected RTL with eco/map_bound/spec.patch,bench and synthesis,,,,,,39158,5789.1,61.9,,,bench at 8 and 4 banks; synthesis estimate at SS,"four-report rule back, side lane at 4 banks, operations one cycle behind a report; flood 4,984/4,835, half_banks up to 5,886/6,826; 960 set-ups and 68 phases outside the bench match the model; derivative at the longest search effort"
+035-1g1-map-bound,2026-12-26,"map-bound RTL (flexen_dba_1g1, the grade's flow at 909 ps)",whole sign-off --record,22.7,0,9.5,0,0,64167,9771.6,65.2,,21.0,whole sign-off,"SIGNOFF FAIL only on mutants (25 of 30, 28 checks pass; survivors listed); own checks pass; 229.3 mW; drop 2.28%/1.98%; spare reach 29.61 um after the ECO moved one hold buffer"
+036-grade-map-bound,2026-12-26,map-bound RTL (flexen_dba_1g2 at 833 ps),whole sign-off --record,20.6,0,9.8,0,0,65571,9927.2,65.5,,23.9,whole sign-off,"SIGNOFF FAIL only on mutants (25 of 30, 29 checks pass incl. frozen against run 035); own checks pass; 251.3 mW; drop 1.97%/1.78%; spare reach 29.92 um"
+037-b4-map-bound,2026-12-26,"map-bound RTL (flexen_dba_b4, reset synchronizers kept in synthesis)",whole sign-off --record,28.6,0,11.2,0,0,45919,7135.1,65.9,,26.7,whole sign-off,SIGNOFF PASS (28 checks); own checks pass; 227.5 mW; drop 1.79%/1.77%; the first layout failed crossings (raw rst_n folded into init_running at the longest search effort)

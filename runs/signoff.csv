@@ -15,54 +15,57 @@ flexen_dba,setup_slack_ns,0.020527
 flexen_dba,synth_cells,53228
 flexen_dba,timed_endpoints,58514
 flexen_dba,wire_length_um,574233
-flexen_dba_1g1,bench_flood_map_cycles,3932
-flexen_dba_1g1,bench_map_cycles,3046
+flexen_dba_1g1,bench_flood_map_cycles,4984
+flexen_dba_1g1,bench_half_banks_map_cycles,5856
+flexen_dba_1g1,bench_map_cycles,3044
 flexen_dba_1g1,bench_report_stall_cycles,0
-flexen_dba_1g1,cell_area_um2,10153
+flexen_dba_1g1,cell_area_um2,9771.57
 flexen_dba_1g1,core_area_um2,41637.2
 flexen_dba_1g1,die_area_um2,42515.3
-flexen_dba_1g1,excepted_endpoints,76
+flexen_dba_1g1,excepted_endpoints,74
 flexen_dba_1g1,exceptions,16
-flexen_dba_1g1,hold_slack_ns,0.009594
+flexen_dba_1g1,hold_slack_ns,0.009465
 flexen_dba_1g1,max_delays_ns,32.727
 flexen_dba_1g1,period_ns,0.909
-flexen_dba_1g1,power_mw,230.114
-flexen_dba_1g1,setup_slack_ns,0.014506
-flexen_dba_1g1,synth_cells,55953
-flexen_dba_1g1,timed_endpoints,59499
-flexen_dba_1g1,wire_length_um,590376
-flexen_dba_1g2,bench_flood_map_cycles,3932
-flexen_dba_1g2,bench_map_cycles,3046
+flexen_dba_1g1,power_mw,229.329
+flexen_dba_1g1,setup_slack_ns,0.022691
+flexen_dba_1g1,synth_cells,54674
+flexen_dba_1g1,timed_endpoints,57484
+flexen_dba_1g1,wire_length_um,584916
+flexen_dba_1g2,bench_flood_map_cycles,4984
+flexen_dba_1g2,bench_half_banks_map_cycles,5856
+flexen_dba_1g2,bench_map_cycles,3044
 flexen_dba_1g2,bench_report_stall_cycles,0
-flexen_dba_1g2,cell_area_um2,10153.7
+flexen_dba_1g2,cell_area_um2,9927.16
 flexen_dba_1g2,core_area_um2,41637.2
 flexen_dba_1g2,die_area_um2,42515.3
-flexen_dba_1g2,excepted_endpoints,76
+flexen_dba_1g2,excepted_endpoints,74
 flexen_dba_1g2,exceptions,16
-flexen_dba_1g2,hold_slack_ns,0.009965
+flexen_dba_1g2,hold_slack_ns,0.009775
 flexen_dba_1g2,max_delays_ns,32.499
 flexen_dba_1g2,period_ns,0.833
-flexen_dba_1g2,power_mw,250.83
-flexen_dba_1g2,setup_slack_ns,0.02326
-flexen_dba_1g2,synth_cells,56380
-flexen_dba_1g2,timed_endpoints,59499
-flexen_dba_1g2,wire_length_um,592585
-flexen_dba_b4,bench_flood_map_cycles,5724
-flexen_dba_b4,bench_map_cycles,3437
+flexen_dba_1g2,power_mw,251.274
+flexen_dba_1g2,setup_slack_ns,0.020598
+flexen_dba_1g2,synth_cells,55593
+flexen_dba_1g2,timed_endpoints,57484
+flexen_dba_1g2,wire_length_um,583290
+flexen_dba_b4,bench_flood_map_cycles,4835
+flexen_dba_b4,bench_half_banks_map_cycles,6803
+flexen_dba_b4,bench_map_cycles,3397
 flexen_dba_b4,bench_report_stall_cycles,0
-flexen_dba_b4,cell_area_um2,7293.86
+flexen_dba_b4,cell_area_um2,7135.15
 flexen_dba_b4,core_area_um2,37093.5
 flexen_dba_b4,die_area_um2,37922.6
 flexen_dba_b4,excepted_endpoints,74
 flexen_dba_b4,exceptions,16
-flexen_dba_b4,hold_slack_ns,0.010738
+flexen_dba_b4,hold_slack_ns,0.011196
 flexen_dba_b4,max_delays_ns,32.727
 flexen_dba_b4,period_ns,0.909
-flexen_dba_b4,power_mw,227.72
-flexen_dba_b4,setup_slack_ns,0.029655
-flexen_dba_b4,synth_cells,40081
-flexen_dba_b4,timed_endpoints,43324
-flexen_dba_b4,wire_length_um,470405
+flexen_dba_b4,power_mw,227.502
+flexen_dba_b4,setup_slack_ns,0.028568
+flexen_dba_b4,synth_cells,39283
+flexen_dba_b4,timed_endpoints,44118
+flexen_dba_b4,wire_length_um,455434
 flexen_dba_nsr,bench_flood_map_cycles,3993
 flexen_dba_nsr,bench_map_cycles,3028
 flexen_dba_nsr,bench_report_stall_cycles,0
