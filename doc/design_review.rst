@@ -517,10 +517,10 @@ sections Scheduling and Frame cycle budget) as for the first review.
      - At 4 banks a flooded bank holds 256 Alloc-IDs and had one cycle in five for the scheduler: a full
        map with all of them listed took up to 9,349 cycles. The ``flood`` run listed only 128.
      - high
-     - ``rpt_ready`` falls after two consecutive reports to one bank, leaving that bank one cycle in three.
-       The ``flood`` run lists every Alloc-ID of the flooded bank in every level.
+     - At 4 banks a report of one estimate macro runs beside an operation of the other (finding D1). The
+       ``flood`` run lists every Alloc-ID of the flooded bank in every level.
      - ``flood`` and ``flood_worst``, failing at 4 banks on the 1.3 RTL; no report stall in ``workload``
-       (run 029)
+       (run 034)
    * - C3
      - A report accepted in the cycle in which the base changes took its bank from one base and its row from
        the other, and wrote a third Alloc-ID's estimate.
@@ -558,3 +558,50 @@ sections Scheduling and Frame cycle budget) as for the first review.
      - A row states each kind of marker as count, layer and type, and the route check holds the report to
        exactly those.
      - ``make b4-check-route-bad``
+
+Findings on the corrections
+---------------------------
+
+Verification of the corrected RTL at both bank counts found that the flooded-bank bound at 4 banks had been
+met by lowering ``rpt_ready`` after two same-bank reports, that a map with its Alloc-IDs in half the banks
+still missed the bound at 4 banks, and that the derivative's layout failed sign-off. The mends are a second
+patch on the corrected sources (eco/map_bound/spec.patch), and every level was laid out anew. The side lane
+changes the bank pipeline at 4 banks, so its hazards were worked through cycle by cycle against the plan
+(doc/plan.rst, sections Report path and bank pipeline and Side lane at four banks), and the runs that place
+reports at every distance from an operation of their index (``forward``, ``races``) run at both bank counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Reports to distinct Alloc-IDs of one bank, one a cycle, no frame running: two were accepted in every
+       three cycles, against four in five under the specification's rule. Put back to four, a flooded bank at
+       4 banks had one cycle in five, and a map with all its Alloc-IDs listed took 8,740 cycles.
+     - high
+     - ``rpt_ready`` falls after four same-bank reports at both bank counts. At 4 banks the estimate stack
+       interleaves its two macros by index, and a report of one macro runs in a side lane beside an operation
+       of the other.
+     - ``report_rate`` at both bank counts, failing on the corrected RTL (``make map-bound-bench-before``);
+       ``flood``, ``quantum_load`` and ``flood_worst`` at 4 banks (run 034)
+   * - D2
+     - At 4 banks, 512 Alloc-IDs in banks 0 and 1, ``QUANTUM`` 0, reports on every Alloc-ID in index order:
+       8,645 cycles. Each operation waited two cycles behind a report of its index, so a pass kept pace with
+       the report stream, one Alloc-ID of a bank every four cycles.
+     - high
+     - An operation waits one cycle behind a write of its index and takes the row from the write register
+       at two cycles, and the estimate from the side lane's write register.
+     - ``half_banks`` at both bank counts, failing at 4 banks on the corrected RTL; 240 random set-ups a bank
+       count with a flooded bank, rotating reports or none (run 034)
+   * - D3
+     - The derivative's sign-off failed ``electrical`` on two hold buffers of the route stage (0.442 and
+       0.335 ns against 0.32 ns), and the grade's spare check found one at 30.08 um from an island.
+     - medium
+     - The ECO stage repairs slew on the extracted wires behind its hold repair and moves any cell beyond
+       the spare reach toward its island.
+     - the sign-off of each level (runs 035 to 037)

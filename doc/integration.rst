@@ -420,21 +420,21 @@ ports, pins and outline, the resets and their rules, the 16 scan chains by clock
 The corrected levels
 --------------------
 
-The current tree lays out the corrected RTL (doc/release_notes.rst, Corrections of release 1.3) at three
-levels, none released. Their views carry the design's name, ``flexen_dba``: the 1.1 GHz level's in
-views/1g1/ and the grade's in views/1g2/ (abstract, timing models, spare list), with the GDS, netlist,
-parasitics, SDC and chain list after ``make 1g1-views`` or ``make grade-views``. Ports, pin shapes, pin
-order, outline and the M9 supply pins are those of 1.3 at both clock grades (``make 1g1-checks`` and
+The current tree lays out the corrected RTL with the map-bound mends (doc/release_notes.rst, Corrections of
+release 1.3) at three levels, none released. Their views carry the design's name, ``flexen_dba``: the 1.1 GHz
+level's in views/1g1/ and the grade's in views/1g2/ (abstract, timing models, spare list), with the GDS,
+netlist, parasitics, SDC and chain list after ``make 1g1-views`` or ``make grade-views``. Ports, pin shapes,
+pin order, outline and the M9 supply pins are those of 1.3 at both clock grades (``make 1g1-checks`` and
 ``grade-checks`` hold the abstracts to the 1.3 abstract, and the grade's sign-off to the 1.1 GHz level's
-final database), so either takes the slot of a 1.3 block. What the chip sees differently:
+final database), so either takes the slot of a 1.3 block, and ``rpt_ready`` keeps the rule of 1.3. What the
+chip sees differently:
 
-- ``rpt_ready`` falls for a cycle after two consecutive reports to one bank, in place of four. A MAC that
-  sends reports as DBRu arrives, bursts on rotating Alloc-IDs, sees no stall.
-- Timing models and latency. The mean ``clk`` latency at SS is 400.7 ps for the 1.1 GHz level and
-  423.0 ps for the grade (1.3: 361.3 ps, release 1.4: 414.3 ps), so a chip that balances its clock to the
-  block's insertion delay must do so again.
-- Power and drop at SS: 230.1 mW and a drop of 2.30% on VDD and 1.98% on VSS for the 1.1 GHz level, 250.8 mW and 1.97% and 1.78%, within its shares of 2.28% and 1.92% for the
-  grade, each with the memories' and the sensor's estimated power.
+- Timing models and latency. The mean ``clk`` latency at SS is 412.7 ps for the 1.1 GHz level and
+  401.5 ps for the grade (1.3: 361.3 ps, release 1.4: 414.3 ps), so a chip that balances its clock to
+  the block's insertion delay must do so again.
+- Power and drop at SS: 229.3 mW and a drop of 2.28% on VDD and 1.98% on VSS for the 1.1 GHz level,
+  251.3 mW and 1.97% and 1.78%, within its shares of 2.28% and 1.92%, for the grade, each with
+  the memories' and the sensor's estimated power (runs 035 and 036).
 - Spares. Each level has 616 free spares in 44 islands of its own places (views/1g1/spare_cells.csv,
   views/1g2/spare_cells.csv).
 

@@ -137,11 +137,10 @@ units, so a report is corrected correctly as long as its map is one of the last 
 ``rpt_ready`` is high except in these cases:
 
 - while the core is in reset, and until the initialization sweep after it has ended (see Resets);
-- for exactly one cycle after two consecutive accepted reports whose indices fall in one bank
-  (index modulo ``NUM_BANKS``), so that a flood of reports leaves that bank every third cycle for its
-  scheduling work. The
-  count restarts after the low cycle and whenever an accepted report falls in another bank; cycles without
-  an accepted report do not break a run.
+- for exactly one cycle after four consecutive accepted reports whose indices fall in one bank
+  (index modulo ``NUM_BANKS``), so that a flood of reports leaves that bank every fifth cycle for its
+  scheduling work. The count restarts after the low cycle and whenever an accepted report falls in another
+  bank; cycles without an accepted report do not break a run.
 
 Every accepted report is written back within 7 cycles of its acceptance edge. A report never waits for a
 grant update, and the corrected estimate is the same as if every earlier accepted report and every grant

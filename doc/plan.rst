@@ -52,7 +52,7 @@ Units
      - Job
    * - ``rpt_ingress``
      - ``clk``
-     - report input registers at the south pins, index and bank, the two-report rule on ``rpt_ready``
+     - report input registers at the south pins, index and bank, the four-report rule on ``rpt_ready``
    * - ``bank_xbar``
      - ``clk``
      - transport registers between the centre and each bank, and the core side of the AXI indirect access
@@ -157,12 +157,16 @@ A report moves through fixed stages, and nothing in them waits.
    * - 6
      - estimate row written
 
-Other operations (grant updates, sweep and final-pass reads) wait at cycle 3 while their index is in cycle 4
-or 5, and reports take precedence over them there. So only a report can follow another operation on its
-index at a distance of one or two cycles. A report one cycle behind takes the newer row from the cycle-6
-register inside the loop. Two cycles behind, the cycle-4 select takes it from the same register. Three
-cycles behind, the read and the write of that index met in one cycle and the register file returned the old
-row, so the select takes a copy of the last written row. From four cycles on the memory holds the new row.
+Other operations (grant updates, sweep and final-pass reads) wait at cycle 3 while their index is in cycle 4,
+and reports take precedence over them there. So only a report can follow another operation on its index at
+a distance of one cycle. A report one cycle behind takes the newer row from the cycle-6 register inside the
+loop. Two cycles behind, the cycle-4 select takes it from the same register. Three cycles behind, the read
+and the write of that index met in one cycle and the register file returned the old row, so the select takes
+a copy of the last written row. From four cycles on the memory holds the new row.
+
+An operation waits only a single cycle behind a report on its index, because the MAC may report the
+Alloc-IDs in the order in which a pass visits them. A longer wait holds such a pass behind the report
+stream, at one Alloc-ID of a bank every ``NUM_BANKS`` cycles.
 
 The correction uses cumulative counts rather than a sum over eight frames. Every grant adds to K, and the
 final pass of map *n* writes K[18:3] into history row *n*. For a report carried by map *n*, with snapshot
@@ -177,11 +181,31 @@ wrapped to 15,712. A report of 25,000 units on map 3 finds ``Kc = 15,712`` below
 loop takes ``P1 - Kc = 25,000 + 520,000 - 524,288 - 15,712 = 5,000``, the backlog that no grant covers yet.
 
 A grant update grants ``min(r, room, estimate)`` (no estimate limit at level 0) and writes the row back.
-Because no other operation is within two cycles of it on its index, its arithmetic spreads over cycles 4
+Because no other operation is one cycle ahead of it on its index, its arithmetic spreads over cycles 4
 and 5.
 
 Histories are written whole. The final pass visits a bank's Alloc-IDs in order, so four snapshots arrive in
 turn and go into one row write, in a cycle where no report reads the history macro.
+
+Side lane at four banks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At four banks a bank's estimates fill two register-file macros, and the stack takes the macro from the low
+address bit, so neighbouring Alloc-IDs of a bank sit in different macros. Each macro has its own read and
+write port, so a report can run beside an operation of the other macro. When the queue head waits for a
+report of the other macro, that report goes to a side lane of its own (issue, read, loop and write registers
+for its index, its *K* and its estimate) and the operation takes the main lane in the same cycle. The side
+lane reads the memory and forwards nothing, so a report goes there only while no write of its index is in
+the main lane's cycles 3 to 5, and otherwise takes the main lane as before. The side lane writes the
+estimate field alone, through the macro's bit mask, and its other fields are those that the report leaves
+unchanged. An operation of that index waits while the side report is in cycle 3 or 5, and in between takes
+the estimate from the side lane's write register.
+
+The side lane is what holds the map bound with a flooded bank at four banks. Under the four-report rule a
+flooded bank has one cycle in five for other work, and every Alloc-ID of it listed in every level needs six
+visits in a frame (sweep, four levels, final pass). With 256 Alloc-IDs in the bank that is 7,680 cycles
+before the map streams. With the side lane an operation waits for the free cycles only while the reports
+fall in its own macro.
 
 Scheduling
 ----------
@@ -274,12 +298,14 @@ the directed and random runs below.
      - 512 + 10
 
 At 4 banks the sweep is limited by the four request credits that each bank has and by the reports, which
-take a quarter of each bank's cycles. When one bank is flooded, it has one cycle in three for other work
-(the two-report rule), so every pass over that bank's Alloc-IDs takes three cycles for each of them. At 8
-banks it holds an eighth of the Alloc-IDs, 384 cycles per pass, and at 4 banks a quarter, 768 cycles per
-pass, against 640 and 1,280 with the four-report rule of earlier releases.
+take a quarter of each bank's cycles. When one bank is flooded, the four-report rule leaves it one cycle in
+five for other work. At 8 banks it holds 128 Alloc-IDs, so a pass over all of them waits up to 640 cycles for
+that bank. At 4 banks it holds 256, but the side lane lets the reports of one of its macros run beside the
+operations of the other (section Side lane at four banks), so a pass waits for the free cycles only on the
+Alloc-IDs of the macro that the report in hand falls in. A pass also runs at the rate of the banks that hold
+its Alloc-IDs: with all of them in two banks of four, each bank takes one grant update every two cycles.
 
-.. list-table:: Worst maps of the bench, cycles from ``frame_sync`` (run 029)
+.. list-table:: Worst maps of the bench, cycles from ``frame_sync`` (run 034)
    :header-rows: 1
 
    * - Run
@@ -288,31 +314,38 @@ pass, against 640 and 1,280 with the four-report rule of earlier releases.
      - 4 banks
    * - ``workload``
      - 512 Alloc-IDs, ``QUANTUM`` 128, reports on rotating banks
-     - 3,045
-     - 3,437
+     - 3,039
+     - 3,397
    * - ``flood``
-     - every Alloc-ID of the flooded bank listed in every level
-     - 3,932
-     - 5,724
+     - every Alloc-ID of the flooded bank listed in every level, bank 0 and then bank 3
+     - 4,996
+     - 4,866
    * - ``quantum_floor``
      - one Alloc-ID, ``QUANTUM`` 0 and 1, ``FRAME_LEN`` 65,535
-     - 3,360
-     - 3,614
+     - 3,362
+     - 3,617
    * - ``quantum_load``
      - 512 Alloc-IDs in pairs, ``QUANTUM`` 1, one bank flooded
-     - 4,718
-     - 6,508
+     - 5,646
+     - 5,521
    * - ``flood_worst``
      - the sequential order's most updates with one bank flooded, ``QUANTUM`` 16 and 73
-     - 4,818
-     - 6,583
+     - 5,714
+     - 5,591
    * - ``quantum_random``
-     - five random set-ups of small quanta in four kinds
-     - 3,797
-     - 5,125
+     - four random set-ups of small quanta in four kinds
+     - 4,495
+     - 4,411
+   * - ``half_banks``
+     - 512 Alloc-IDs in pairs at indices 4m and 4m + 1, ``QUANTUM`` 0, reports on every Alloc-ID in index
+       order (in the ``exact`` run)
+     - 5,886
+     - 6,826
 
-A search over 240 further random set-ups of the same four kinds, outside the bench, gave at most 4,004
-cycles at 8 banks and 5,435 at 4 banks, every map equal to the model's (run 029).
+Outside the bench, 240 random set-ups of the same four kinds with a flooded bank, reports on every Alloc-ID
+in index order or none gave at most 4,712 cycles at 8 banks and 4,785 at 4 banks, 240 more with reports in
+index order at most 3,856 and 4,656, and ``half_banks`` started at 34 phases of its report stream at most
+5,498 and 6,462, every map equal to the model's (run 034).
 
 Map builder
 -----------
@@ -762,7 +795,8 @@ The derivative is a level of its own. Its sources are a copy of the frozen ones 
 specification patches, its bench is the 1.3 bench with the derivative's bench patch (flow/flexen_dba_b4/
 bench.patch), and its layout scripts in flow/flexen_dba_b4 source the block's and the grade's where they
 serve. At four banks each bank holds 256 Alloc-IDs, and each of its three memories is two macros of one
-shape, selected by the top row address bit (``g_stack``), so there are still 33 macros.
+shape (``g_stack``), so there are still 33 macros. The contract and history stacks take the macro from the
+top row address bit, and the estimate stack from the low one (section Side lane at four banks).
 
 Trial synthesis
 ~~~~~~~~~~~~~~~
@@ -770,19 +804,26 @@ Trial synthesis
 Synthesis at 909 ps with the block's settings (LVT and RVT, registers kept as written) gave 37,668 cells,
 9,322 of them registers, and 5,507.1 um2 of cells, with the layout estimate meeting the clock by 5 ps (run
 026). The 8-bank block of 1.3 takes 53,255 cells and 7,851.6 um2, so four banks save 29% of the cells and
-30% of their area. The macros keep 17,155 um2 with the sensor. With the corrections of 1.3 (section Frame
-cycle budget) the derivative synthesizes to 40,081 cells and 5,830.1 um2, 61.97% in the fixed outline, and
-the 8-bank block to 8,158.3 um2, 60.8% (runs 029 and 032).
+30% of their area. The macros keep 17,155 um2 with the sensor. With the corrections of 1.3 and the side
+lane the derivative synthesizes to 39,317 cells, 9,602 of them registers, and 5,808.9 um2, 61.9% in the fixed
+outline, and the 8-bank block to 7,967.6 um2, 60.3% (runs 034 and 037). The side lane adds some 300 registers, which
+at the block's search effort put the derivative at 62.6%. Its synthesis therefore takes the longest search,
+and the contract fields that the loop needs are registered in place of the whole contract row, the
+operation, level and request go to the banks from one register, and ``MAP_CYCLES`` takes the frame's own
+count, so the derivative fits the outline again. At that effort its reset synchronizers are kept whole, so
+that no register folds the raw reset pin into its logic (run 037).
 
 Throughput at four banks
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-With half as many banks a flooded bank holds 256 Alloc-IDs, and with the four-report rule of 1.3 a map
-with all of them listed in every level took up to 9,349 cycles. Two consecutive reports to one bank now
-lower ``rpt_ready`` for a cycle, so the flooded bank has one cycle in three, and blocks of rounds keep the
-passes at levels 2 and 3 few. The bench's ``flood`` run lists every Alloc-ID of the flooded bank in every
-level and completes its map in 5,724 cycles at four banks against 3,932 at eight, and the workload in
-3,437 against 3,045, with no report stall (run 029). The initialization sweep clears 512 history rows, so ``rpt_ready`` rises 519 edges after the reset's
+With half as many banks a flooded bank holds 256 Alloc-IDs, and under the four-report rule it has one cycle
+in five for other work, so a map with all of them listed in every level would need more than 7,680 cycles
+before it streams. The side lane (section Side lane at four banks) lets the reports of one estimate macro run
+beside the operations of the other. The bench's ``flood`` run, which lists every Alloc-ID of the flooded bank
+in every level, completes its map in 4,835 cycles at four banks against 4,984 at eight, and the workload in
+3,397 against 3,039, with no report stall (run 034).
+
+The initialization sweep clears 512 history rows, so ``rpt_ready`` rises 519 edges after the reset's
 release, and the level-0 grant of Alloc-ID 16 enters its bank 536 edges after ``frame_sync`` (284 at eight
 banks).
 
@@ -895,4 +936,6 @@ which leaves the chip's grid 0.71% and 0.73% of the 2.5% up to the block's M9 pi
 cells of paths that still fail. Sixteen scan chains run by clock as in 1.3, with every synchronizer's first
 stage off them. The clock nets above the leaves are routed at double spacing, and the spare islands of 1.2
 go in before global routing with an empty used-spare list. The routed tree is trimmed once more on
-extracted wires, as in the grade.
+extracted wires, as in the grade. In all three levels the ECO stage then repairs slew on those wires with a
+10% margin, because hold buffers that the route stage sized on global routes can end over the 0.32 ns limit
+once routed, and it moves any cell that the repairs placed beyond the 30 um spare reach toward its island.

@@ -278,7 +278,8 @@ Corrections of release 1.3 (not released)
 
 The current tree mends five faults of release 1.3 (doc/design_review.rst, Findings on release 1.3) in the
 1.1 GHz block, the 1.2 GHz grade and the 4-bank derivative, as one patch on the 1.3 sources
-(eco/corrections/spec.patch), and lays out each of the three anew: the 1.1 GHz block as
+(eco/corrections/spec.patch) and a second one for the map bound and the report rate
+(eco/map_bound/spec.patch, Findings on the corrections), and lays out each of the three anew: the 1.1 GHz block as
 ``flexen_dba_1g1`` with the grade's flow at 909 ps, the grade and the derivative with their own flows. No
 release has been cut from it; releases 1.0 to 1.4 stay as named in the README.
 
@@ -288,8 +289,8 @@ What software and the MAC see
 - A map completes within 8,000 cycles for every value of ``QUANTUM``, so ``frame_sync`` pulses 9,000
   cycles apart are never ignored; at ``QUANTUM`` 0 with one deep Alloc-ID, release 1.3 needed 13,920.
   The allocation itself, each map's structures and each resume point, is unchanged.
-- ``rpt_ready`` falls for a cycle after two consecutive reports to one bank, in place of four. Reports on
-  rotating banks, as DBRu reports arrive, see no stall.
+- ``rpt_ready`` keeps the rule of release 1.3, one low cycle after four consecutive reports to one bank.
+  At 4 banks a map with one bank flooded completes within the bound as well.
 - The core keeps its own copy of ``ALLOC_BASE``. After an AXI reset alone the register reads 1,024 while
   the core keeps the base last written until the register is next written, so a frame in progress streams
   the Alloc-IDs it was scheduled for. A report that meets a change of the base is indexed under the old

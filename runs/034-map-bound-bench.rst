@@ -74,7 +74,9 @@ Seed 1. The corrected column is ``make map-bound-bench-before``, the mended benc
      - 5,714 / 5,591
 
 The twelve runs of the bench pass at both bank counts: ``workload`` 3,039 / 3,397 cycles with no report stall,
-``quantum_floor`` 3,362 / 3,617, ``quantum_random`` 4,495 / 4,411.
+``quantum_floor`` 3,362 / 3,617, ``quantum_random`` 4,495 / 4,411. The flood run's later frame on bank 3,
+added after the first sign-offs (run 037), takes 4,996 / 4,866, and the resets run's added core reset
+inside the sweep passes at both bank counts.
 
 Outside the bench
 -----------------
