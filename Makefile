@@ -32,9 +32,11 @@ RTL_FILES = $(if $(wildcard $(RTL_LIST)),$(shell sed -e 's@//.*@@' -e 's/\#.*//'
 RTL_INCLUDES = $(if $(wildcard $(RTL_LIST)),$(foreach folder,$(shell sed -n 's/^[[:space:]]*+incdir+//p' $(RTL_LIST) | tr '+' ' '),$(wildcard $(folder)/*)))
 
 # Corrections to the 1.3 RTL and bench, applied after the 1.1 and 1.3 specification patches by every
-# level that is laid out anew, and the mends of the map bound and report rate on top of them
+# level that is laid out anew, the mends of the map bound and report rate on top of them, and the mends of
+# those (the estimate command behind a side-lane report, and the bench's reports of the map being finalized)
 CORRECTIONS_PATCH = eco/corrections/spec.patch
 MAP_BOUND_PATCH = eco/map_bound/spec.patch
+MAP_MENDS_PATCH = eco/map_mends/spec.patch
 
 # Constraints; the SDCs source signoff's port-budget procedures (sdc.tcl) from this file
 FUNC_SDC = constraints/$(DESIGN).func.sdc
@@ -70,6 +72,7 @@ include flow/flexen_dba_b4/bench.mk
 include flow/flexen_dba_1g1/1g1.mk
 include eco/corrections/corrections.mk
 include eco/map_bound/map_bound.mk
+include eco/map_mends/map_mends.mk
 
 # The layout names the synthesized netlist by its absolute path
 $(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST)
@@ -136,6 +139,7 @@ CI_B4_SEEDS ?= 1 2 3 4 5
 
 ci-b4: b4-src
 	$(MAKE) b4-bench-full
+	$(MAKE) map-mends-bench-before
 	$(MAKE) b4-random-start B4_SEEDS="$(CI_B4_SEEDS)"
 
 # The derivative's sub-makes share its synthesis, so the proof of the reference netlist and the layout

@@ -51,9 +51,9 @@ ifneq ($(BUILD),$(GRADE_BUILD))
 
 .PHONY: grade-src grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco grade-final grade-gds
 
-# Patched sources: the 1.1 and 1.3 patches, the corrections, the map-bound mends and the grade's own, on a copy of the
-# frozen sources
-GRADE_SRC_INPUTS = $(NSR_DIR)/spec.patch $(SENSOR_READY_DIR)/spec.patch $(CORRECTIONS_PATCH) $(MAP_BOUND_PATCH) $(GRADE_RTL_PATCH) \
+# Patched sources: the 1.1 and 1.3 patches, the corrections, the map-bound mends and their own mends, and the
+# grade's own, on a copy of the frozen sources
+GRADE_SRC_INPUTS = $(NSR_DIR)/spec.patch $(SENSOR_READY_DIR)/spec.patch $(CORRECTIONS_PATCH) $(MAP_BOUND_PATCH) $(MAP_MENDS_PATCH) $(GRADE_RTL_PATCH) \
     design.json $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv) $(GRADE_DIR)/design_json.py
 
 grade-src: $(GRADE_SRC)/design.json
@@ -69,6 +69,7 @@ $(GRADE_SRC)/design.json: $(GRADE_SRC)/inputs.sha
 	patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $(SENSOR_READY_DIR)/spec.patch
 	patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $(CORRECTIONS_PATCH)
 	patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $(MAP_BOUND_PATCH)
+	patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $(MAP_MENDS_PATCH)
 	$(if $(GRADE_RTL_PATCH),patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $(GRADE_RTL_PATCH))
 	@if find $(GRADE_SRC) -name '*.rej' | grep -q .; then echo "a patch did not apply"; exit 1; fi
 	mv $(GRADE_SRC)/design.json $(GRADE_SRC)/design.1.3.json

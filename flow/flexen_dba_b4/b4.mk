@@ -40,9 +40,9 @@ ifneq ($(BUILD),$(B4_BUILD))
 
 .PHONY: b4-src b4-synth b4-floorplan b4-place b4-cts b4-route b4-eco b4-final b4-gds
 
-# Patched sources: the 1.1 and 1.3 patches, the corrections, the map-bound mends and the derivative's own, on a copy of
-# the frozen sources, with the derivative's top
-B4_SRC_INPUTS = $(NSR_DIR)/spec.patch $(SENSOR_READY_DIR)/spec.patch $(CORRECTIONS_PATCH) $(MAP_BOUND_PATCH) $(B4_RTL_PATCH) \
+# Patched sources: the 1.1 and 1.3 patches, the corrections, the map-bound mends and their own mends, and the
+# derivative's own, on a copy of the frozen sources, with the derivative's top
+B4_SRC_INPUTS = $(NSR_DIR)/spec.patch $(SENSOR_READY_DIR)/spec.patch $(CORRECTIONS_PATCH) $(MAP_BOUND_PATCH) $(MAP_MENDS_PATCH) $(B4_RTL_PATCH) \
     $(B4_BENCH_PATCH) design.json $(RTL_LIST) $(RTL_FILES) rtl/$(B4).sv $(wildcard tb/*.sv) $(B4_DIR)/design_json.py
 
 b4-src: $(B4_SRC)/design.json
@@ -58,6 +58,7 @@ $(B4_SRC)/design.json: $(B4_SRC)/inputs.sha
 	patch -p1 --no-backup-if-mismatch -d $(B4_SRC) < $(SENSOR_READY_DIR)/spec.patch
 	patch -p1 --no-backup-if-mismatch -d $(B4_SRC) < $(CORRECTIONS_PATCH)
 	patch -p1 --no-backup-if-mismatch -d $(B4_SRC) < $(MAP_BOUND_PATCH)
+	patch -p1 --no-backup-if-mismatch -d $(B4_SRC) < $(MAP_MENDS_PATCH)
 	$(if $(B4_RTL_PATCH),patch -p1 --no-backup-if-mismatch -d $(B4_SRC) < $(B4_RTL_PATCH))
 	$(if $(B4_BENCH_PATCH),patch -p1 --no-backup-if-mismatch -d $(B4_SRC) < $(B4_BENCH_PATCH))
 	@if find $(B4_SRC) -name '*.rej' | grep -q .; then echo "a patch did not apply"; exit 1; fi
