@@ -89,8 +89,9 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 # its flow through detailed routing, the early sign-off of the placed design, the floorplan and scan
 # check on the placed design, router cleanliness and the proof of the routed netlist. The 1.1 GHz block
 # and the derivative add coverage and mutants, and the grade adds sign-off's frozen table and goals
-# against the block's final database. The corrected bench must also fail on the 1.3 RTL in every run added
-# for a mended bug. `make -j3 ci` runs the three levels side by side.
+# against the block's final database. The current bench must also fail on the older RTL in every run added
+# for a mended bug: on the 1.3 RTL, on the corrected RTL and, at four banks, on the map-bound RTL.
+# `make -j3 ci` runs the three levels side by side.
 .PHONY: ci ci-1g1 ci-1g1-layout ci-grade ci-grade-layout ci-grade-frozen ci-b4 ci-b4-layout
 ci: ci-1g1 ci-1g1-layout ci-grade ci-grade-layout ci-grade-frozen ci-b4 ci-b4-layout
 

@@ -605,3 +605,51 @@ reports at every distance from an operation of their index (``forward``, ``races
      - The ECO stage repairs slew on the extracted wires behind its hold repair and moves any cell beyond
        the spare reach toward its island.
      - the sign-off of each level (runs 035 to 037)
+
+Findings on the map-bound mends
+-------------------------------
+
+Verification of the tree with the map-bound mends at both bank counts found one hazard that the side lane
+added, a gap in the bench that left a snapshot lane untested, and, by reasoning on the bank pipeline, one
+report stream inside the interface's rules that holds a pass. The first two are mended by a third patch on
+the corrected sources (eco/map_mends/spec.patch); the third is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - At 4 banks, during a frame, an estimate command accepted one edge after a report of its own
+       Alloc-ID read the estimate from before that report when the report had gone to the side lane. The
+       command waited only for a main-lane write of its index, and was issued while the side report was in
+       its read or write cycle.
+     - high
+     - An estimate command waits in the same two cycles as a scheduler operation (the side report in cycle
+       3 or 5), and a design rule asserts that no operation or command reads its row in those cycles.
+     - ``side_estimate`` in the ``exact`` run at both bank counts, failing at 4 banks on the map-bound RTL
+       (``make map-mends-bench-before``); the design rule fails there too (run 038)
+   * - E2
+     - No bench case sent a report of the map being finalized while its row of snapshots waited in the
+       gather register, so a wrong lane of that register went unseen at the 8-bank levels.
+     - medium
+     - The bench floods each bank in turn with such reports to the lane-1 Alloc-ID of its last row, whose
+       neighbours hold other snapshots, and requires the estimate of the snapshot before or after the final
+       pass.
+     - ``final_lanes`` in the ``races`` run at both bank counts; a wrong lane is caught in every bank (run
+       038)
+   * - E3
+     - A flood of one bank whose fourth report in every run of four names the same Alloc-ID keeps to the
+       interface's rules (one report a cycle, no Alloc-ID twice within four cycles), yet each free cycle of
+       the bank then follows a report of that Alloc-ID, so its own sweep, grant or final operation waits for
+       as long as the stream lasts and the pass waits behind it in order. A probe at 8 banks (the
+       ``final_lanes`` set-up with its lane-1 Alloc-ID fourth in every run) held the map past 30,000 cycles
+       (run 038). A MAC sends one DBRu report for each burst, so such a stream needs bursts of one
+       Alloc-ID five cycles apart.
+     - high
+     - none yet; open (README, Open)
+     - no bench case

@@ -420,8 +420,8 @@ ports, pins and outline, the resets and their rules, the 16 scan chains by clock
 The corrected levels
 --------------------
 
-The current tree lays out the corrected RTL with the map-bound mends (doc/release_notes.rst, Corrections of
-release 1.3) at three levels, none released. Their views carry the design's name, ``flexen_dba``: the 1.1 GHz
+The current tree lays out the corrected RTL with the map-bound mends and their own mends (doc/release_notes.rst,
+Corrections of release 1.3) at three levels, none released. Their views carry the design's name, ``flexen_dba``: the 1.1 GHz
 level's in views/1g1/ and the grade's in views/1g2/ (abstract, timing models, spare list), with the GDS,
 netlist, parasitics, SDC and chain list after ``make 1g1-views`` or ``make grade-views``. Ports, pin shapes,
 pin order, outline and the M9 supply pins are those of 1.3 at both clock grades (``make 1g1-checks`` and

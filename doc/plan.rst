@@ -185,7 +185,9 @@ Because no other operation is one cycle ahead of it on its index, its arithmetic
 and 5.
 
 Histories are written whole. The final pass visits a bank's Alloc-IDs in order, so four snapshots arrive in
-turn and go into one row write, in a cycle where no report reads the history macro.
+turn and go into one row write, in a cycle where no report reads the history macro. Until that cycle the row
+waits in a gather register, and a report of the map being finalized whose Alloc-ID lies in that row takes its
+snapshot from there.
 
 Side lane at four banks
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -198,8 +200,8 @@ for its index, its *K* and its estimate) and the operation takes the main lane i
 lane reads the memory and forwards nothing, so a report goes there only while no write of its index is in
 the main lane's cycles 3 to 5, and otherwise takes the main lane as before. The side lane writes the
 estimate field alone, through the macro's bit mask, and its other fields are those that the report leaves
-unchanged. An operation of that index waits while the side report is in cycle 3 or 5, and in between takes
-the estimate from the side lane's write register.
+unchanged. An operation or an estimate command of that index waits while the side report is in cycle 3 or
+5, and in between takes the estimate from the side lane's write register.
 
 The side lane is what holds the map bound with a flooded bank at four banks. Under the four-report rule a
 flooded bank has one cycle in five for other work, and every Alloc-ID of it listed in every level needs six

@@ -278,8 +278,9 @@ Corrections of release 1.3 (not released)
 
 The current tree mends five faults of release 1.3 (doc/design_review.rst, Findings on release 1.3) in the
 1.1 GHz block, the 1.2 GHz grade and the 4-bank derivative, as one patch on the 1.3 sources
-(eco/corrections/spec.patch) and a second one for the map bound and the report rate
-(eco/map_bound/spec.patch, Findings on the corrections), and lays out each of the three anew: the 1.1 GHz block as
+(eco/corrections/spec.patch), a second one for the map bound and the report rate
+(eco/map_bound/spec.patch, Findings on the corrections) and a third one that mends the second
+(eco/map_mends/spec.patch, Findings on the map-bound mends), and lays out each of the three anew: the 1.1 GHz block as
 ``flexen_dba_1g1`` with the grade's flow at 909 ps, the grade and the derivative with their own flows. No
 release has been cut from it; releases 1.0 to 1.4 stay as named in the README.
 
@@ -296,5 +297,8 @@ What software and the MAC see
   the Alloc-IDs it was scheduled for. A report that meets a change of the base is indexed under the old
   base or the new one.
 - ``MAP_CYCLES`` follows the last started frame: an empty map's 0 stays when an earlier map streams after it.
+- At 4 banks an estimate command always reads the estimate of every report accepted before it reached its
+  bank; under the map-bound patch alone, one that met a report of its own Alloc-ID in the side lane could
+  read the estimate from before that report.
 
 Ports, pins, outline, registers and their addresses are unchanged.

@@ -37,3 +37,4 @@ run,date,state,stage_reached,wns_ps,tns_ps,worst_hold_ps,global_route_overflow,r
 035-1g1-map-bound,2026-12-26,"map-bound RTL (flexen_dba_1g1, the grade's flow at 909 ps)",whole sign-off --record,22.7,0,9.5,0,0,64167,9771.6,65.2,,21.0,whole sign-off,"SIGNOFF FAIL only on mutants (25 of 30, 28 checks pass; survivors listed); own checks pass; 229.3 mW; drop 2.28%/1.98%; spare reach 29.61 um after the ECO moved one hold buffer"
 036-grade-map-bound,2026-12-26,map-bound RTL (flexen_dba_1g2 at 833 ps),whole sign-off --record,20.6,0,9.8,0,0,65571,9927.2,65.5,,23.9,whole sign-off,"SIGNOFF FAIL only on mutants (25 of 30, 29 checks pass incl. frozen against run 035); own checks pass; 251.3 mW; drop 1.97%/1.78%; spare reach 29.92 um"
 037-b4-map-bound,2026-12-26,"map-bound RTL (flexen_dba_b4, reset synchronizers kept in synthesis)",whole sign-off --record,28.6,0,11.2,0,0,45919,7135.1,65.9,,26.7,whole sign-off,SIGNOFF PASS (28 checks); own checks pass; 227.5 mW; drop 1.79%/1.77%; the first layout failed crossings (raw rst_n folded into init_running at the longest search effort)
+038-map-mends-bench,2026-12-26,map-bound RTL with eco/map_mends/spec.patch,bench and synthesis,,,,,,39430,5819.9,,,,bench at 8 and 4 banks; synthesis estimate at SS,"estimate command waits behind a side-lane report (side_estimate fails at 4 banks on the map-bound RTL); final_lanes catches a wrong gather lane in every bank at both bank counts; 8-bank netlists unchanged; a legal stream against the pass held a map past 30,000 cycles (E3, open)"
