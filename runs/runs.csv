@@ -38,3 +38,6 @@ run,date,state,stage_reached,wns_ps,tns_ps,worst_hold_ps,global_route_overflow,r
 036-grade-map-bound,2026-12-26,map-bound RTL (flexen_dba_1g2 at 833 ps),whole sign-off --record,20.6,0,9.8,0,0,65571,9927.2,65.5,,23.9,whole sign-off,"SIGNOFF FAIL only on mutants (25 of 30, 29 checks pass incl. frozen against run 035); own checks pass; 251.3 mW; drop 1.97%/1.78%; spare reach 29.92 um"
 037-b4-map-bound,2026-12-26,"map-bound RTL (flexen_dba_b4, reset synchronizers kept in synthesis)",whole sign-off --record,28.6,0,11.2,0,0,45919,7135.1,65.9,,26.7,whole sign-off,SIGNOFF PASS (28 checks); own checks pass; 227.5 mW; drop 1.79%/1.77%; the first layout failed crossings (raw rst_n folded into init_running at the longest search effort)
 038-map-mends-bench,2026-12-26,map-bound RTL with eco/map_mends/spec.patch,bench and synthesis,,,,,,39430,5819.9,,,,bench at 8 and 4 banks; synthesis estimate at SS,"estimate command waits behind a side-lane report (side_estimate fails at 4 banks on the map-bound RTL); final_lanes catches a wrong gather lane in every bank at both bank counts; 8-bank netlists unchanged; a legal stream against the pass held a map past 30,000 cycles (E3, open)"
+039-1g1-map-mends,2026-12-26,"mended RTL (flexen_dba_1g1, layout of run 035 kept: same netlist)",whole sign-off --record,22.7,0,9.5,0,0,64167,9771.6,65.2,,21.0,whole sign-off,SIGNOFF PASS (29 checks); mutants 26/30 and 19/20 (final_lanes catches the gather lane); own checks pass; 229.3 mW; drop 2.28%/1.98%
+040-grade-map-mends,2026-12-26,"mended RTL (flexen_dba_1g2 at 833 ps, layout of run 036 kept: same netlist)",whole sign-off --record,20.6,0,9.8,0,0,65571,9927.2,65.5,,23.9,whole sign-off,SIGNOFF PASS (30 checks incl. frozen against run 035); mutants 26/30 and 19/20; own checks pass; 251.3 mW; drop 1.97%/1.78%
+041-b4-map-mends,2026-12-26,"mended RTL (flexen_dba_b4, laid out anew)",whole sign-off --record,29.3,0,9.9,0,0,47050,7213.6,66.1,,19.6,whole sign-off,"SIGNOFF PASS (28 checks); route stage left 3 M5 end-of-line markers at bank 2 estimate file pins, cleared by the ECO rerouting 28 nets of that pin edge; own checks pass; 227.3 mW; drop 1.79%/1.77%; control survivor 97 listed"

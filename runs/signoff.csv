@@ -53,19 +53,19 @@ flexen_dba_b4,bench_flood_map_cycles,4835
 flexen_dba_b4,bench_half_banks_map_cycles,6803
 flexen_dba_b4,bench_map_cycles,3397
 flexen_dba_b4,bench_report_stall_cycles,0
-flexen_dba_b4,cell_area_um2,7135.15
+flexen_dba_b4,cell_area_um2,7213.64
 flexen_dba_b4,core_area_um2,37093.5
 flexen_dba_b4,die_area_um2,37922.6
 flexen_dba_b4,excepted_endpoints,74
 flexen_dba_b4,exceptions,16
-flexen_dba_b4,hold_slack_ns,0.011196
+flexen_dba_b4,hold_slack_ns,0.00993
 flexen_dba_b4,max_delays_ns,32.727
 flexen_dba_b4,period_ns,0.909
-flexen_dba_b4,power_mw,227.502
-flexen_dba_b4,setup_slack_ns,0.028568
-flexen_dba_b4,synth_cells,39283
+flexen_dba_b4,power_mw,227.33
+flexen_dba_b4,setup_slack_ns,0.029332
+flexen_dba_b4,synth_cells,39430
 flexen_dba_b4,timed_endpoints,44118
-flexen_dba_b4,wire_length_um,455434
+flexen_dba_b4,wire_length_um,461908
 flexen_dba_nsr,bench_flood_map_cycles,3993
 flexen_dba_nsr,bench_map_cycles,3028
 flexen_dba_nsr,bench_report_stall_cycles,0
