@@ -807,8 +807,8 @@ Synthesis at 909 ps with the block's settings (LVT and RVT, registers kept as wr
 9,322 of them registers, and 5,507.1 um2 of cells, with the layout estimate meeting the clock by 5 ps (run
 026). The 8-bank block of 1.3 takes 53,255 cells and 7,851.6 um2, so four banks save 29% of the cells and
 30% of their area. The macros keep 17,155 um2 with the sensor. With the corrections of 1.3 and the side
-lane the derivative synthesizes to 39,317 cells, 9,602 of them registers, and 5,808.9 um2, 61.9% in the fixed
-outline, and the 8-bank block to 7,967.6 um2, 60.3% (runs 034 and 037). The side lane adds some 300 registers, which
+lane the derivative synthesizes to 39,430 cells, 9,602 of them registers, and 5,819.9 um2, 61.9% in the fixed
+outline, and the 8-bank block to 7,967.6 um2, 60.3% (runs 034, 038 and 041). The side lane adds some 300 registers, which
 at the block's search effort put the derivative at 62.6%. Its synthesis therefore takes the longest search,
 and the contract fields that the loop needs are registered in place of the whole contract row, the
 operation, level and request go to the banks from one register, and ``MAP_CYCLES`` takes the frame's own
