@@ -127,8 +127,9 @@ Open:
   priority and passed: its bench with coverage and mutants, `map-mends-bench-before`, 60 runs from random
   starts, synthesis, layout to the routed database (the same three route-stage markers), the proofs, the
   early sign-off and the floorplan and routed checks with their bad cases. The 8-bank levels' jobs ran in the
-  working tree: their whole sign-offs, the proofs of their reference and routed netlists, and random starts
-  from five seeds (0 of 60 runs failed at each).
+  working tree: their whole sign-offs, the proofs of their reference and routed netlists, random starts from
+  five seeds (0 of 60 runs failed at each), and `corrections-bench-1.3` and `map-bound-bench-before` with the
+  current bench.
 
 ## Release
 
